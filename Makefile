@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan place
+.PHONY: synth floorplan pdn scan place cts grt route finish gds
 
 synth:
 	$(call stage,synth,$(BUILD)/1_synth.v,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/mtr_func.sdc,\
@@ -64,6 +64,38 @@ scan: pdn
 place: scan
 	$(call stage,place,$(BUILD)/4_place.odb,$(BUILD)/scan.hash flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl constraints/mtr_func.sdc,\
 	    $(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash flow/setup.tcl flow/scenes.tcl flow/cts.tcl constraints/mtr_func.sdc,\
+	    $(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(BUILD)/5_grt.odb,$(BUILD)/cts.hash flow/global_route.tcl,\
+	    $(OPENROAD) flow/global_route.tcl)
+
+route: grt
+	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/grt.hash flow/route.tcl,\
+	    $(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/route.hash flow/finish.tcl,\
+	    $(OPENROAD) flow/finish.tcl)
+
+# The technology file lists its LEFs relative to the DEF's folder, so it is
+# written there, or the GDS loses its vias with only a warning.
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_64x256.lef \
+               $(PLATFORM)/lef/fakeram_256x64.lef
+GDS_CELLS   := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: finish
+	$(call stage,gds,$(BUILD)/6_final.gds,$(BUILD)/finish.hash,\
+	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	        --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(BUILD)) && \
+	    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mtr -rd in_def=$(BUILD)/6_final.def \
+	        -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(BUILD)/6_final.gds \
+	        -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 
 # ============================================================================
 # Checks

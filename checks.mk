@@ -4,7 +4,9 @@
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: model-test bench fourstate fourstate-selftest selftests ci
+include checks/layout.mk checks/scan.mk checks/views.mk
+
+.PHONY: model-test bench fourstate fourstate-selftest selftests ci signoff project-checks handoff
 
 # Reference model and generated cases
 model-test:
@@ -27,7 +29,23 @@ fourstate-selftest:
 	@grep -q "^FOURSTATE FAIL" build/checks/fourstate/run.log
 	@echo "fourstate.sh refused the run without resets as expected"
 
-selftests: fourstate-selftest floorplan-check-selftest
+# The scan shift self-test needs a final netlist, so it runs with the
+# sign-off checks instead.
+selftests: fourstate-selftest floorplan-check-selftest layout-selftests
 
 # Continuous integration: checks first, then the flow through placement
 ci: model-test selftests fourstate bench floorplan-check early
+
+# Whole sign-off from the GDS, then the project's own checks. Each part
+# runs even when an earlier one fails, and any failure fails the target.
+signoff: gds
+	@status=0; \
+	signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k project-checks CLOCK_PARASITICS=$(BUILD)/6_final.spef || status=1; \
+	exit $$status
+
+project-checks: fourstate scan-shift scan-shift-selftest slvt-check utilization-check clock-check
+
+# Hand-off views from the final database
+handoff: gds
+	$(MAKE) views

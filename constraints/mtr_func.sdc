@@ -86,10 +86,13 @@ set_output_delay {*}$fab_edge  -min    0 $ahb_outputs
 set_output_delay {*}$fab_edge  -max 1250 $ahb_outputs
 
 # Resets
-set_input_delay  {*}$core_edge -min   0 [get_ports core_rst_n]
-set_input_delay  {*}$core_edge -max 400 [get_ports core_rst_n]
-set_input_delay  {*}$fab_edge  -min   0 [get_ports fab_rst_n]
-set_input_delay  {*}$fab_edge  -max 400 [get_ports fab_rst_n]
+# The reset pins count from the ideal edge. Their bound under Crossings
+# leaves clock latency out, so a delay from the built tree would add the
+# tree's latency to the launch side alone.
+set_input_delay  -clock core_clk -min   0 [get_ports core_rst_n]
+set_input_delay  -clock core_clk -max 400 [get_ports core_rst_n]
+set_input_delay  -clock fab_clk  -min   0 [get_ports fab_rst_n]
+set_input_delay  -clock fab_clk  -max 400 [get_ports fab_rst_n]
 
 # Scan, south edge (chain 15 runs on fab_clk)
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

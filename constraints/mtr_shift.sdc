@@ -93,7 +93,6 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk]  -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 
-# Both reset pins are asynchronous and end on a two-flop synchronizer, so
-# they keep the same bound as in functional mode.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# The tester drives both reset pins on its own clock in shift, so they are
+# timed like the other inputs, 4 ns from the mean arrival, and keep their
+# hold check. A bound of one core_clk period would leave them no time.

@@ -11,14 +11,15 @@ MTR MIP-Track Rejector: Integration Notes
 ================
 
 The block is delivered as the views below, all built by ``make handoff``
-from this repository. Figures that rest on the SRAM macros' typical-only
-Liberty view are estimates.
+from this repository into ``build/flow/views``. Each view, its command and
+what it leaves out are listed in the hand-off notes. Figures that rest on
+the SRAM macros' typical-only Liberty view are estimates.
 
 ===================  =====================================================
 View                 Content
 ===================  =====================================================
 GDS                  full layout with the kit's macro abstracts
-LEF                  abstract with pins on M4 and M5, power on M8 and M9
+LEF                  abstract with pins on M4 and M5, power pins on M9
 Netlist              final Verilog netlist with scan chains stitched
 SPEF                 extracted parasitics
 Liberty              timing views at SS (0.63 V, 100 C) and FF

@@ -4,33 +4,15 @@
 
 source flow/setup.tcl
 
-# Hold is repaired at the fast corner, so a second scene is built beside
-# the slow one from the same list of files.
-proc corner_libs {corner} {
-    set path $::platform/lib/NLDM
-    set libs {}
-    foreach vt {LVT SLVT} {
-        lappend libs $path/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        lappend libs $path/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        lappend libs $path/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        lappend libs $path/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        lappend libs $path/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    }
-    lappend libs $path/fakeram7_64x256.lib $path/fakeram_256x64.lib
-    return $libs
-}
-
-foreach lib [lrange [corner_libs FF] 0 end-2] {
-    read_liberty $lib
-}
-define_scene ss -mode default -liberty [corner_libs SS]
-define_scene ff -mode default -liberty [corner_libs FF]
+# Hold is repaired at the fast corner as well as the slow one
+source flow/scenes.tcl
+load_scenes
 
 read_db $build/4_place.odb
 source $platform/setRC.tcl
 read_constraints $func_sdc
 
-set out     build/cts
+set out     $build
 set reports $out/reports
 file mkdir $reports
 
@@ -90,21 +72,6 @@ proc report_arrivals {stage} {
     return $lines
 }
 
-proc report_slack {stage} {
-    set lines {}
-    foreach corner {ss ff} {
-        foreach check {max min} name {setup hold} {
-            set wns [sta::worst_slack_scene [sta::find_scene $corner] $check]
-            set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $check]
-            lappend lines [format "%-6s %-2s  WNS %8.1f ps  TNS %10.1f ps" $name $corner \
-                [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
-        }
-    }
-    puts "Slack $stage"
-    puts [join $lines \n]
-    return $lines
-}
-
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
@@ -159,8 +126,9 @@ proc tree_root {net} {
     }
 }
 
-# Each SRAM joins the leaf of its nearest ungated flop, and so gets that
-# flop's insertion delay.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# parent net of its nearest ungated flop's leaf. The SRAM then sees the
+# leaf buffer's delay without loading that leaf with its 25 fF pin.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -169,9 +137,21 @@ foreach inst [$block getInsts] {
         lappend flops [list $clock_pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 set sram_leaves {}
+set index 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
+    set macro [$iterm getInst]
     set box   [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -188,14 +168,37 @@ foreach entry $sram_clocks {
         }
     }
     if {$best eq ""} {
-        error "no ungated flop on $root for [[$iterm getInst] getName]"
+        error "no ungated flop on $root for [$macro getName]"
     }
-    set leaf [$best getNet]
-    $iterm connect $leaf
-    lappend sram_leaves [format "%-42s -> %-24s %6.1f um from %s" [[$iterm getInst] getName] [$leaf getName] \
-        [expr {$best_dist / double($dbu)}] [[$best getInst] getName]]
+    set leaf   [$best getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "leaf [$leaf getName] of [$macro getName] has no tree buffer"
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+
+    # The buffer goes 2 um outside the macro edge that holds the pin.
+    set outline [$macro getBBox]
+    if {abs($pin_x - [$outline xMin]) < abs($pin_x - [$outline xMax])} {
+        set buffer_x [expr {[$outline xMin] - 2 * $dbu - [[[$driver getInst] getMaster] getWidth]}]
+    } else {
+        set buffer_x [expr {[$outline xMax] + 2 * $dbu}]
+    }
+    set master [[$driver getInst] getMaster]
+    set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
+    set net    [odb::dbNet_create $block "clknet_sram_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend sram_leaves [format "%-42s -> %-28s %s beside leaf %s, nearest flop %.1f um" [$macro getName] [$parent getName] \
+        [$master getName] [$leaf getName] [expr {$best_dist / double($dbu)}]]
+    incr index
 }
 puts [join $sram_leaves \n]
+detailed_placement
 
 write_db $out/5_1_tree.odb
 

@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl : global route trial, congestion and setup
+# global_route.tcl : global route, repair and congestion
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/scenes.tcl
+load_scenes
 
-set out     build/cts
+set out     $build
 set reports $out/reports
 file mkdir $reports
 
@@ -22,6 +24,7 @@ read_constraints $func_sdc
 # M1 is left to the rails, as the platform does. Clocks start on M4.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # ============================================================================
 # Global route
@@ -35,12 +38,11 @@ set congestion_file $reports/5_grt_congestion.rpt
 foreach old [glob -nocomplain $reports/5_grt_congestion*.rpt] {
     file delete $old
 }
+pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 100 -congestion_report_file $congestion_file \
     -congestion_report_iter_step 1 -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
-
-write_db $out/5_grt.odb
 
 # ============================================================================
 # Overflow and hot spots
@@ -115,18 +117,49 @@ if {$total_overflow > 0} {
 puts [join $lines \n]
 
 # ============================================================================
-# Timing on routed estimates
+# Repair on routed estimates
 # ============================================================================
 
 estimate_parasitics -global_routing
+lappend lines {*}[report_slack "after global route"]
 
-set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-lappend lines [format "setup ss after global route  WNS %8.1f ps  TNS %10.1f ps" $wns $tns]
-puts [lindex $lines end]
+# scan_en is released while the slew and load limits are repaired, because
+# repair_design leaves a net under case analysis alone and the routed
+# scan_en tree broke the slew limit at the clock gates' SE pins.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+lappend lines {*}[report_slack "after setup repair"]
+
+# Hold keeps the 5 ps margin of the tree stage against the change to
+# extracted parasitics.
+repair_timing -hold -hold_margin 5 -verbose
+lappend lines {*}[report_slack "after hold repair"]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
+
+global_connect
+check_placement -verbose
+check_constraints
+
+estimate_parasitics -global_routing
+lappend lines {*}[report_slack "after incremental route"]
+puts [join $lines \n]
+
+write_db $out/5_grt.odb
+
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/5_grt_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $reports/5_grt_hold_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_grt_electrical.txt
 
 set record [open $out/runs.txt a]

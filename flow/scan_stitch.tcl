@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# scan_stitch.tcl : sixteen scan chains stitched by location
+# scan_stitch.tcl : sixteen scan chains by clock branch and location
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -58,6 +58,7 @@ proc snake {flops columns} {
     }
     set located [lsort -integer -index 1 $located]
     set count   [llength $located]
+    set columns [expr {min($columns, $count)}]
     set order   {}
     for {set column 0} {$column < $columns} {incr column} {
         set first [expr {$column * $count / $columns}]
@@ -69,6 +70,31 @@ proc snake {flops columns} {
         foreach item $slice {
             lappend order [lindex $item 0]
         }
+    }
+    return $order
+}
+
+# Flops of one slice are grouped by the clock net that they sit on, a gate's
+# output or the root, and groups follow each other from south to north. A
+# shift path then stays inside one branch of the tree, where skew is small,
+# except at the few steps between groups.
+proc by_branch {flops} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set placed {}
+    dict for {net members} $groups {
+        set sum 0
+        foreach inst $members {
+            set box [$inst getBBox]
+            incr sum [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend placed [list [expr {$sum / [llength $members]}] $net $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 $placed] {
+        lappend order {*}[snake [lindex $group 2] 2]
     }
     return $order
 }
@@ -87,7 +113,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     foreach item [lrange $located [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]] {
         lappend slice [lindex $item 0]
     }
-    lappend chains [snake $slice 2]
+    lappend chains [by_branch $slice]
 }
 
 # Chain 15 takes every fab_clk flop, in columns about 20 um wide.

@@ -3,9 +3,12 @@
 include = "signoff/mtr.limits.toml"
 design  = "design.json"
 
+# About 200,000 cells flat, so every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/4_place.odb"
+odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
 # Modes

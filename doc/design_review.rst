@@ -15,7 +15,7 @@ second set of cases was worked through the plan later. Each finding below
 gives the failing case, its severity, the fix that the specification now
 carries, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (tb/README.rst). Rows R1 to R11 come from the first review, C1 to C6
-from the second, and D1 to D3 from the implementation runs.
+from the second, and D1 to D5 from the implementation runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -159,5 +159,21 @@ from the second, and D1 to D3 from the implementation runs.
        their set_max_delay ignores clock latency, so the reset path fails by
        about 100 ps once the tree exists.
      - minor
-     - None yet; the constraint must be settled with the clock tree.
-     - run cts_01
+     - The reset pins' input delays count from the ideal edge in function;
+       in shift they are timed as ordinary tester inputs.
+     - runs cts_01 and cts_02; sign-off timing in both modes
+   * - D4
+     - Chains stitched by location join free registers to neighbours
+       behind clock gates, whose clock arrives about 107 ps later, and
+       hold repair stops at -67.6 ps at FF.
+     - serious
+     - Chains are ordered by clock branch before location
+       (Specification 11.4).
+     - runs cts_01 and cts_02; scan shift simulation
+   * - D5
+     - repair_design leaves the scan_en tree alone under case analysis, and
+       after global route 77 scan enable pins break the 320 ps slew limit.
+     - minor
+     - The global route stage lifts the case analysis around
+       repair_design.
+     - run cts_02 (grt_01 and grt_02); sign-off electrical

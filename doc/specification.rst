@@ -501,6 +501,11 @@ Utilization, start and placed  53.2% and 53.0%
 Note that the cell area is about three times the plan's early estimate of
 8,300 um2, so the outline is larger than planned at the same utilization.
 
+The RTL is frozen at commit 785633c, and the outline with it. The die is
+309.42 x 206.28 um (63,827 um2) and the core 305.10 x 201.96 um (61,618
+um2), the size that gives 53% utilization at the start. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 11.2 Macros and regions
 -----------------------
 
@@ -536,13 +541,39 @@ geometry odd             fakeram_256x64    MY            2.16, 41.04
 north edge beside the AHB pins. Port budgets count from the mean clock
 arrival at the registers, and every port register is placed at its pin, so
 the outputs of 578 ps and 400 ps of outside delay keep 284 ps and 462 ps for
-clock-to-output and the output buffer. The clock trees are not built yet.
+clock-to-output and the output buffer.
+
+Both trees are built by the tree builder from a BUFx12 root with BUFx4 to
+BUFx12 buffers, with the clock wires estimated on M5 and the builder's
+non-default rule (double spacing) on the root nets. The 317 clock gates
+each get a subtree of their own. The six SRAM clock pins are taken off the
+clock before the tree, and each then gets a buffer of its own beside its
+pin edge, driven from the parent net of the leaf of its nearest free flop,
+so that it arrives with the registers around it and loads no leaf. The
+constraints are read again once the tree is built, so the port budgets
+count from the built clocks.
+
+The project's clock check holds the limits below, at SS on the extracted
+layout. A tenth of the period is the skew that the loop's stage budgets
+can carry, and beyond 600 ps of unshared tree the 5% derate alone costs
+30 ps a path.
+
+=================================  ============
+Item                               Limit
+=================================  ============
+core_clk register skew at SS       89 ps
+core_clk insertion delay at SS     600 ps
+fab_clk register skew, any corner  100 ps
+=================================  ============
 
 11.4 Scan
 ---------
 
 Every flop is swapped for a scan flop after the floorplan, and sixteen chains
-are stitched by location after placement. Chains 0 to 14 hold the 24,213
+are stitched after placement. Each chain takes a strip of the core from west
+to east, and inside it the flops are grouped by the clock net that they sit
+on (a gate's output or the root) and ordered by location within each group,
+so that a shift path stays inside one branch of the tree. Chains 0 to 14 hold the 24,213
 ``core_clk`` flops in lengths of 1,614 or 1,615, and chain 15 holds the 94
 ``fab_clk`` flops. No chain ends on the first stage of a synchronizer.
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS    ?=
 
 include checks/layout.mk checks/scan.mk checks/views.mk
 
@@ -40,7 +41,7 @@ ci: model-test selftests fourstate bench floorplan-check early
 # runs even when an earlier one fails, and any failure fails the target.
 signoff: gds
 	@status=0; \
-	signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k project-checks CLOCK_PARASITICS=$(BUILD)/6_final.spef || status=1; \
 	exit $$status
 

@@ -7,13 +7,16 @@
 MTR Run Table
 =============
 
-Runs place_01 to place_04 stopped after placement, and cts_01 after global
-route, so DRC is not measured yet. Timing is at SS with the functional SDC
-and 5% derate. The placement runs have ideal clocks and placement
-parasitics, and cts_01 a built tree and global-route parasitics, with hold
-at FF taken before global route. SRAM paths rest on the macros'
-typical-only view (estimates). Area is the placed standard-cell area; the
-macros add 7,629 um2.
+Runs place_01 to place_05 stopped after placement, cts_01 and cts_02 after
+global route, and route_01 in its second detailed-routing iteration, so
+DRC is not measured by the sign-off deck yet. Timing is at SS with the
+functional SDC and 5% derate. The placement runs have ideal clocks and
+placement parasitics, and cts_01 and cts_02 a built tree and global-route
+parasitics. Hold is at FF, taken before global route in cts_01 and after
+it in cts_02. The DRC column of route_01 gives the router's own count.
+SRAM paths rest on the macros' typical-only view (estimates). Area is the
+placed standard-cell area, and the macros add 7,629 um2. Util is the
+standard-cell and macro area over the core.
 
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 Run         Stage      WNS (ps)      TNS (ps)     Hold (ps)   Ovfl  DRC       Util  Area (um2)
@@ -23,6 +26,9 @@ place_02    placement  -342.5        -16,945.5    not run     n/a   not run   53
 place_03    placement  -0.7          -0.7         not run     n/a   not run   52.8  24,360
 place_04    placement  -4.6          -5.2         not run     n/a   not run   53.0  24,999
 cts_01      glob. rte  -155.3        -2,828.3     -67.6 (FF)  0     not run   n/a   n/a
+place_05    placement  -2.1          -2.1         not run     n/a   not run   53.0  25,009
+cts_02      glob. rte  +0.2          0.0          +4.5 (FF)   0     not run   55.7  n/a
+route_01    det. rte   not taken     not taken    not taken   0     46,114    55.7  n/a
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -45,4 +51,12 @@ cts_01      first clock tree, repair and global route from place_04; hold
             and setup fail after the tree: spread behind the clock gates,
             SRAM clock pins loading their leaf nets, and the reset input's
             delay counted from the built tree (cts_01.rst)
+place_05    place_04 with the scan chains ordered by clock branch before
+            location (cts_02.rst)
+cts_02      tree with a buffer for each SRAM clock pin, reset delays from the
+            ideal edge, repair after global route with scan_en released for
+            repair_design; setup and hold met at global route (cts_02.rst)
+route_01    detailed routing of cts_02 with 6 threads: 46,114 violations
+            after the first iteration, memory at the machine's 47 GB and
+            then swap; stopped in the second iteration (route_01.rst)
 ==========  =================================================================

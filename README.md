@@ -12,50 +12,55 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Placement, cells coloured by unit](doc/images/mtr_place.png)
 
-Placement of run place_04, 309.4 x 206.3 um: ingest and seeder brown,
+Placement of run place_04, 309.4 x 206.3 um (no routed layout exists yet): ingest and seeder brown,
 extender cyan, fitter yellow-green, configuration orange, hit-list registers
 teal; the white boxes are the four hit-list and two geometry macros.
 
 ## Status
 
-The block is **not signed off**. It is placed, not routed. A first clock
-tree and global route (run cts_01, scripts flow/cts.tcl and
-flow/global_route.tcl, not yet part of `make`) reached zero overflow but
-missed setup by 155 ps and hold by 68 ps at FF, so no detailed routing, GDS
-or whole `signoff` run exists yet. The figures below come from
-commit `4a65b6a` (RTL of commit `785633c`), from the bench runs of
-`signoff run --only lock,design,bench,coverage,mutants` and from placement
-run place_04 (runs/runs.rst).
+The block is **not signed off**. The flow now runs through the clock tree
+and global route with repair (run cts_02), where setup and hold are met on
+global-route estimates. Detailed routing (run route_01) was stopped in its
+second iteration: the first left 46,114 router violations, mostly on M2, and
+the router's memory reached the machine's 47 GB at 6 threads. So no routed
+database, GDS or whole `signoff` run exists yet, and every check that needs
+them stands in signoff/pending. The RTL is frozen at commit `785633c`, and
+the outline with it (die 309.42 x 206.28 um). The flow scripts of the
+figures below are those of commit `393c7d9`, and the bench figures come
+from `signoff run --only lock,design,bench,coverage,mutants`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS -4.6 ps, TNS -5.2 ps, 2 endpoints, ideal clocks | place_04 | open |
-| core_clk hold at FF | -67.6 ps after the first tree and repair | cts_01 | open |
-| fab_clk 2.5 ns setup at SS | WNS +775.8 ps, ideal clocks | place_04 | met at placement |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +0.2 ps, TNS 0, on global-route estimates after repair | cts_02 | met at global route, not extracted |
+| core_clk hold at FF | +4.5 ps (+8.8 ps at SS), global-route estimates | cts_02 | met at global route, not extracted |
+| fab_clk 2.5 ns setup at SS | no failing endpoint (the block's WNS is +0.2 ps) | cts_02 | met at global route |
 | Uncertainty 27/8 ps core, 75/8 ps fab | in both SDCs; judged by `signoff --early` in CI | CI | met in the SDC |
-| Modes func and scan shift (100 MHz) | constraints/mtr_func.sdc, mtr_shift.sdc; shift not timed yet | none | open |
-| hit_* 400 ps in and out | no failing endpoint | place_04 | met at placement |
-| res_* 578 ps in and out | res_data[3] -4.6 ps | place_04 | open |
-| ahb_* 1.25 ns in and out | no failing endpoint | place_04 | met at placement |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um | place_04 | met |
-| Starting utilization 53% | 53.2% start, 53.0% placed | place_04 | met |
-| Signals M1 to M7, power M8 and M9 | set in the flow; not routed | none | open |
-| Static IR drop within 3% per rail | not run | none | open |
-| SLVT at most 35% of cells | 24.9% (45,522 of 182,457 placed cells, by a one-off query; the project script is still to come) | place_04 | met at placement |
-| About 50,000 cells (limit 100,000, synthesis up to 1.5 times) | 180,580 synthesized, 182,457 placed without taps | place_04 | open |
+| Modes func and scan shift (100 MHz) | both SDCs pass `signoff --early`; the flow times function only, and shift is not timed on a layout yet | CI | open |
+| hit_* 400 ps in and out | no failing endpoint | cts_02 | met at global route |
+| res_* 578 ps in and out | no failing endpoint (res_data[3] -22.3 ps after the tree, repaired at global route) | cts_02 | met at global route |
+| ahb_* 1.25 ns in and out | no failing endpoint | cts_02 | met at global route |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um, core 305.10 x 201.96 um, frozen | place_05 | met |
+| Starting utilization 53% | 53.24% at the start, 55.7% after global route (project check) | cts_02 | met |
+| Signals M1 to M7, power M8 and M9 | global route on M2 to M7, no overflow; detailed routing not finished | route_01 | open |
+| Static IR drop within 3% per rail | not run (no final layout) | none | open |
+| SLVT at most 35% of cells | 23.4% (46,112 of 196,974 cells, project check) | cts_02 | met at global route |
+| About 50,000 cells (limit 100,000, synthesis up to 1.5 times) | 180,580 synthesized, 196,974 after global route without taps | cts_02 | open |
 | Worst-case event every 1,100 cycles | 1,026 cycles | bench +test=workload | met |
 | Extender stall share under 4% | 2.53% | bench +test=workload | met |
+| Clock skew and insertion (project limits 89 and 600 ps at SS) | 142.2 ps and 611.2 ps on global-route estimates | cts_02 | open |
+| Scan chains shift through | 16 chains, 24,307 flops pass on the global-route netlist | cts_02 | met before routing |
 
 Closed at this point: the specification, the reference model, the RTL of
 every unit, the self-checking testbench (twelve runs, all passing), coverage
 (lines and branches over 90%), mutants (the bars of the sign-off command
-met), the four-state reset check, the constraints by mode and the flow
-through placement with its floorplan check. Open: the cell count, the last
-5 ps of placed setup slack, and everything from the clock tree on. The
-first tree showed three causes to fix next: the clock spread behind the 317
-clock gates (166 ps at SS), the SRAM clock pins loading their leaf nets, and
-the reset inputs' delay, which counts from the built tree while their bound
-ignores latency.
+met), the four-state reset check, the constraints by mode, and the flow
+through global route with setup and hold met on estimates. Open: detailed
+routing and everything after it (GDS, extraction, the whole `signoff` run in
+both modes, IR drop, DRC and LVS), the cell count, and the clock spread
+behind the 317 clock gates. runs/route_01.rst gives the next run's changes:
+heavier global-route derating of M2 to M4 (already in
+flow/global_route.tcl, judged at global route only), room for the router's
+memory, and a lower cell count.
 
 ## Size and HIT_SLOTS
 
@@ -98,6 +103,19 @@ insertion and placement, the floorplan and scan check, and `signoff run
 (15 cores) the whole target takes about 50 minutes, 30 of them in placement,
 and a run from a clean clone of commit `e9ee886` gave the figures of
 place_04 to the last digit.
+
+Other targets:
+
+| Target | Work |
+|---|---|
+| `make gds` | the flow stages synth, floorplan, pdn, scan, place, cts, grt, route, finish and gds, each run again only when the content of its inputs changes |
+| `make signoff` | `make gds`, then the whole `signoff run` and the project's own checks (four-state, scan shift and its self-test, SLVT share, utilization and outline, clock skew and insertion) |
+| `make handoff` | `make gds`, then the hand-off views (doc/handoff.rst) |
+
+Set `THREADS` for the flow stages. The detailed router's memory grows with
+the share of the block that it has routed, not with its threads, and
+reached 47.8 GB in the first iteration of run route_01, so the route stage
+needs more than this machine's 47 GB of memory or swap beside it.
 
 | Folder | Content |
 |---|---|

@@ -39,11 +39,15 @@ ci: model-test selftests fourstate bench floorplan-check early
 
 # Whole sign-off from the GDS, then the project's own checks. Each part
 # runs even when an earlier one fails, and any failure fails the target.
+# The sign-off command stays on a line without $(MAKE), so that make -n
+# only prints it.
+SIGNOFF_MISSES := build/signoff_misses.txt
+
 signoff: gds
-	@status=0; \
-	signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k project-checks CLOCK_PARASITICS=$(BUILD)/6_final.spef || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k project-checks CLOCK_PARASITICS=$(BUILD)/6_final.spef || echo "project checks" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_MISSES))"; exit 1; fi
 
 project-checks: fourstate scan-shift scan-shift-selftest slvt-check utilization-check clock-check
 

@@ -6,9 +6,13 @@ design  = "design.json"
 # About 200,000 cells flat, so every tool gets four times its usual time
 patience = 4
 
+# The final database, or an earlier stage's with -D database=...
+[vars]
+database = "build/flow/6_final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
+odb   = "$database"
 gds   = "build/flow/6_final.gds"
 
 # Modes
@@ -19,6 +23,12 @@ sdc  = ["constraints/mtr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mtr_shift.sdc"]
+
+# Inputs that the AHB-Lite slave leaves unread
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are handled beat by beat and protection is not checked, and ahb_htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY (Interface, section 4)"
 
 # SRAM macros, with the project's own models
 [[macro]]

@@ -152,8 +152,9 @@ from the second, and D1 to D5 from the implementation runs.
        synchronizer, whose net reaches every core register, so the gate's
        input arrives late at the pins (res_valid +2.7 ps at placement).
      - minor
-     - None yet; a placement or RTL fix is open.
-     - run place_04; sign-off port budgets after the tree
+     - None in the RTL. Repair after global route meets both outputs
+       (run cts_02), still to be judged on the routed layout.
+     - runs place_04 and cts_02; sign-off port budgets after the tree
    * - D3
      - The reset inputs' 400 ps input delay counts from the built tree while
        their set_max_delay ignores clock latency, so the reset path fails by

@@ -29,6 +29,7 @@ cts_01      glob. rte  -155.3        -2,828.3     -67.6 (FF)  0     not run   n/
 place_05    placement  -2.1          -2.1         not run     n/a   not run   53.0  25,009
 cts_02      glob. rte  +0.2          0.0          +4.5 (FF)   0     not run   55.7  n/a
 route_01    det. rte   not taken     not taken    not taken   0     46,114    55.7  n/a
+signoff_01  sign-off   not judged    not judged   not judged  n/a   not run   n/a   n/a
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -59,4 +60,8 @@ cts_02      tree with a buffer for each SRAM clock pin, reset delays from the
 route_01    detailed routing of cts_02 with 6 threads: 46,114 violations
             after the first iteration, memory at the machine's 47 GB and
             then swap; stopped in the second iteration (route_01.rst)
+signoff_01  whole sign-off without a final database (SIGNOFF OPEN, every
+            miss pending) and on cts_02's global-route database: netlist,
+            placement, macro and grid checks pass, timing and decks cannot
+            run without wires (signoff_01.rst)
 ==========  =================================================================

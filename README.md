@@ -23,8 +23,11 @@ and global route with repair (run cts_02), where setup and hold are met on
 global-route estimates. Detailed routing (run route_01) was stopped in its
 second iteration: the first left 46,114 router violations, mostly on M2, and
 the router's memory reached the machine's 47 GB at 6 threads. So no routed
-database, GDS or whole `signoff` run exists yet, and every check that needs
-them stands in signoff/pending. The RTL is frozen at commit `785633c`, and
+database or GDS exists yet, and every check that needs them stands in
+signoff/pending. The whole `signoff run` gave SIGNOFF OPEN with every miss
+pending (run signoff_01). Run on the global-route database, it passed
+structure, equivalence, crossings, placement, macros and the power grid,
+and could not judge timing, IR drop, DRC or LVS without wires. The RTL is frozen at commit `785633c`, and
 the outline with it (die 309.42 x 206.28 um). The flow scripts of the
 figures below are those of commit `393c7d9`, and the bench figures come
 from `signoff run --only lock,design,bench,coverage,mutants`.

@@ -25,12 +25,15 @@ second iteration: the first left 46,114 router violations, mostly on M2, and
 the router's memory reached the machine's 47 GB at 6 threads. So no routed
 database or GDS exists yet, and every check that needs them stands in
 signoff/pending. The whole `signoff run` gave SIGNOFF OPEN with every miss
-pending (run signoff_01). Run on the global-route database, it passed
-structure, equivalence, crossings, placement, macros and the power grid,
-and could not judge timing, IR drop, DRC or LVS without wires. The RTL is frozen at commit `785633c`, and
-the outline with it (die 309.42 x 206.28 um). The flow scripts of the
-figures below are those of commit `393c7d9`, and the bench figures come
-from `signoff run --only lock,design,bench,coverage,mutants`.
+pending (run signoff_01). Run on the global-route database, it passed the
+gate-level bench, structure, equivalence, crossings, placement, macros and
+the power grid, failed size and the register-by-register RTL comparison,
+and could not judge timing, IR drop, DRC or LVS without wires.
+
+The RTL is frozen at commit `785633c`, and the outline with it (die 309.42
+x 206.28 um). The flow scripts of the figures below are those of commit
+`393c7d9`, the sign-off figures come from commit `c312d52`, and the bench
+figures from `signoff run --only lock,design,bench,coverage,mutants`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -103,9 +106,10 @@ checks, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan, power grid, scan
 insertion and placement, the floorplan and scan check, and `signoff run
 --early` on the placed database. `build/` is a scratch folder. On this machine
-(15 cores) the whole target takes about 50 minutes, 30 of them in placement,
-and a run from a clean clone of commit `e9ee886` gave the figures of
-place_04 to the last digit.
+(15 cores) the whole target takes about 50 minutes, 30 of them in placement.
+A run from a clean clone of commit `e9ee886` gave the figures of place_04 to
+the last digit, and one of commit `c312d52` passed in 49 minutes with the
+chain lengths and utilization of place_05.
 
 Other targets:
 

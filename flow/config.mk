@@ -18,6 +18,9 @@ export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/models
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/mtr_func.sdc
 
+# Register arrays
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
+
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -17,9 +17,15 @@ source $platform/setRC.tcl
 # ============================================================================
 
 # Decaps go first, so that fillers only close the gaps that are left. The
-# LVT cells are used throughout.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# placer fills beside each cell with its own threshold flavor, so both the
+# LVT and the SLVT fill cells are offered (DPL-0050 otherwise).
+set fill_cells {}
+foreach vt {L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${master}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

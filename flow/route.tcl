@@ -26,15 +26,26 @@ if {![grt::have_routes]} {
 # and M8 and M9 the power mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Iterations stop at 25, since a block that is not clean by then is not
-# converging and the later iterations only add run time.
+# The router stops after iteration 25 (-droute_end_iter counts from 0, so
+# 1 runs two iterations, as seen in route_03), since a block that is not
+# clean by then is not converging and the later iterations only add run
+# time. The Makefile's ROUTE_ITERATIONS sets a lower cap for a trial.
+set iterations 25
+if {[info exists ::env(MTR_ROUTE_ITERATIONS)]} {
+    set iterations $::env(MTR_ROUTE_ITERATIONS)
+}
+if {![string is integer -strict $iterations] || $iterations < 1} {
+    error "MTR_ROUTE_ITERATIONS is '$iterations', not an iteration number"
+}
+puts "detailed route: stops after iteration $iterations, counted from 0"
 set route_args [list \
-    -droute_end_iter 25 \
+    -droute_end_iter $iterations \
     -output_drc $reports/5_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1]
 
 detailed_route {*}$route_args
+write_db $build/5_route_wires.odb
 
 # ============================================================================
 # Antennas

@@ -39,7 +39,8 @@ for name, (colour, number) in SHOWN.items():
     view.insert_layer(view.end_layers(), properties)
     found.append(name)
 if len(found) < 6:
-    raise SystemExit(f"only {found} found in {gds}")
+    print(f"only {found} found in {gds}")
+    raise SystemExit(1)
 
 view.zoom_fit()
 view.save_image(image, 1200, 800)

@@ -6,14 +6,17 @@ design  = "design.json"
 # About 200,000 cells flat, so every tool gets four times its usual time
 patience = 4
 
-# The final database, or an earlier stage's with -D database=...
+# The final database, its GDS and netlist, or others with -D database=...
+# -D layout=... -D netlist=...
 [vars]
 database = "build/flow/6_final.odb"
+layout   = "build/flow/6_final.gds"
+netlist  = "build/flow/1_synth.v"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$netlist"
 odb   = "$database"
-gds   = "build/flow/6_final.gds"
+gds   = "$layout"
 
 # Modes
 [[mode]]

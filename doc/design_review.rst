@@ -15,7 +15,7 @@ second set of cases was worked through the plan later. Each finding below
 gives the failing case, its severity, the fix that the specification now
 carries, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (tb/README.rst). Rows R1 to R11 come from the first review, C1 to C6
-from the second, and D1 to D5 from the implementation runs.
+from the second, and D1 to D7 from the implementation runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -178,3 +178,19 @@ from the second, and D1 to D5 from the implementation runs.
      - The global route stage lifts the case analysis around
        repair_design.
      - run cts_02 (grt_01 and grt_02); sign-off electrical
+   * - D6
+     - The power grid joined its M5 straps to the M8 mesh by single via
+       stacks, whose M6 and M7 pads took the M8 strap's height and broke the
+       deck's M6 maximum width and V7 enclosure (548 markers on a trial
+       GDS).
+     - serious
+     - M8 is reached through M7 straps, joined by via arrays at a wider
+       cut pitch (flow/pdn_grid.tcl).
+     - run drc_01; sign-off drc on the final GDS
+   * - D7
+     - The detailed router held about 47 GB, the machine's whole memory,
+       through its first iteration and then ran in swap (route_01).
+     - serious
+     - The route stage loads jemalloc, with which memory falls back
+       between the router's batches; swap is still kept beside it.
+     - runs route_01 and route_02

@@ -8,12 +8,19 @@ MTR Run Table
 =============
 
 Runs place_01 to place_05 stopped after placement, cts_01 and cts_02 after
-global route, and route_01 in its second detailed-routing iteration, so
-DRC is not measured by the sign-off deck yet. Timing is at SS with the
+global route, and route_01 and route_02 in their second detailed-routing
+iteration. Timing is at SS with the
 functional SDC and 5% derate. The placement runs have ideal clocks and
 placement parasitics, and cts_01 and cts_02 a built tree and global-route
 parasitics. Hold is at FF, taken before global route in cts_01 and after
-it in cts_02. The DRC column of route_01 gives the router's own count.
+it in cts_02. The DRC column of route_01 and route_02 gives the router's
+own count after its first iteration, and that of drc_01 the sign-off
+deck's judged markers with the old and the new power grid. The timing of
+route_02 is that of its global route (grt_03). route_03 gives the finish
+stage's extracted timing and the router's count, and signoff_02 the
+sign-off figures: worst setup at SS in function, hold at FF in function,
+DRC markers of the deck on its sampled windows, final utilization and the
+standard-cell area of the size check.
 SRAM paths rest on the macros' typical-only view (estimates). Area is the
 placed standard-cell area, and the macros add 7,629 um2. Util is the
 standard-cell and macro area over the core.
@@ -30,6 +37,14 @@ place_05    placement  -2.1          -2.1         not run     n/a   not run   53
 cts_02      glob. rte  +0.2          0.0          +4.5 (FF)   0     not run   55.7  n/a
 route_01    det. rte   not taken     not taken    not taken   0     46,114    55.7  n/a
 signoff_01  sign-off   not judged    not judged   not judged  n/a   not run   n/a   n/a
+map_01      synthesis  not run       not run      not run     n/a   not run   48.3  n/a
+rtl_01      synthesis  not run       not run      not run     n/a   not run   n/a   n/a
+drc_01      fill, GDS  not run       not run      not run     n/a   548 / 0   n/a   n/a
+route_02    det. rte   +1.0 (grt)    0.0 (grt)    +4.4 (FF)   0     35,146    n/a   n/a
+place_06    placement  -55.4         -187.5       not run     n/a   not run   53.0  25,020
+cts_03      glob. rte  +3.2          0.0          +5.0 (FF)   0     not run   n/a   n/a
+route_03    det. rte   +12.7         0.0          -3.8 (FF)   0     3,873     n/a   n/a
+signoff_02  sign-off   +10.7         0.0          -3.8 (FF)   n/a   72        55.6  26,450
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -64,4 +79,32 @@ signoff_01  whole sign-off without a final database (SIGNOFF OPEN, every
             miss pending) and on cts_02's global-route database: netlist,
             placement, macro and grid checks pass, timing and decks cannot
             run without wires (signoff_01.rst)
+map_01      synthesis with ABC's area script: 135,304 cells, under the size
+            bar, but 10% less area and 48.3% start utilization in the frozen
+            outline; not taken (map_01.rst)
+rtl_01      the rtl check failed 214 registers on cts_02 because the memory
+            pass of synthesis joined array words under new names; register
+            arrays are mapped before it, and the check then passes on the
+            synthesized netlist (rtl_01.rst)
+drc_01      deck trial of fill and power grid on cts_02 without wires: the
+            M5-to-M8 via stacks broke M6.W.2 and V7.M7.EN.1 (548 markers);
+            M7 straps leave none (drc_01.rst)
+route_02    cts_02 routed again with the adjusted global route (grt_03) and
+            jemalloc: 35,146 violations after the first iteration in 30
+            minutes, memory back to 10 GB between batches; ended with its
+            session in the second iteration (route_02.rst)
+place_06    synthesis to placement at commit a690f89 (register arrays mapped
+            before the memory pass, M7 straps); res_data outputs miss by up
+            to 55.4 ps against ideal clocks (cts_03.rst)
+cts_03      tree, repair and global route of place_06: no overflow, setup
+            +3.2 ps, hold +5.0 ps at FF; -balance_levels and smaller sink
+            clusters tried beside it, neither narrows the register spread
+            (cts_03.rst)
+route_03    detailed routing of cts_03 capped at two iterations with 14
+            threads: 34,951 then 3,873 violations; the uncapped first start
+            with 10 threads was stopped after its first iteration (61 min)
+            (route_03.rst)
+signoff_02  whole sign-off on route_03's layout in both modes: setup met
+            everywhere, hold, slew, clock slew, port skew, DRC (72 markers on
+            the sampled windows) and LVS (116 shorts) open (signoff_02.rst)
 ==========  =================================================================

@@ -61,9 +61,14 @@ scan: pdn
 	$(call stage,scan,$(BUILD)/3_scan.odb,$(BUILD)/pdn.hash flow/scan_insert.tcl,\
 	    $(OPENROAD) flow/scan_insert.tcl)
 
+# PLACE_REPAIR=0 stops after global placement, scan stitching and
+# legalization, without timing repair, which is all that CI's checks read.
+PLACE_REPAIR ?= 1
+
 place: scan
-	$(call stage,place,$(BUILD)/4_place.odb,$(BUILD)/scan.hash flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl constraints/mtr_func.sdc,\
-	    $(OPENROAD) flow/place.tcl)
+	@printf 'repair %s\n' $(PLACE_REPAIR) > $(BUILD)/place.settings
+	$(call stage,place,$(BUILD)/4_place.odb,$(BUILD)/scan.hash $(BUILD)/place.settings flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl constraints/mtr_func.sdc,\
+	    MTR_PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl)
 
 cts: place
 	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash flow/setup.tcl flow/scenes.tcl flow/cts.tcl constraints/mtr_func.sdc,\

@@ -34,7 +34,9 @@ fourstate-selftest:
 # sign-off checks instead.
 selftests: fourstate-selftest floorplan-check-selftest layout-selftests
 
-# Continuous integration: checks first, then the flow through placement
+# Continuous integration: checks first, then the flow through global
+# placement and legalization, without the timing repair of a full run
+ci: PLACE_REPAIR = 0
 ci: model-test selftests fourstate bench floorplan-check early
 
 # Whole sign-off from the GDS, then the project's own checks. Each part

@@ -156,23 +156,34 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm scan_en] getNet] getName] \
     -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# repair_design skips a net that case analysis holds constant, which would
-# leave scan_en driving every scan flop from one buffer. The hold is lifted
-# for the repair and set again after it.
+# CI's checks read only the legal placement and its constraints, so a run
+# with MTR_PLACE_REPAIR at 0 leaves out both repairs.
+set repair [expr {[info exists ::env(MTR_PLACE_REPAIR)] ? $::env(MTR_PLACE_REPAIR) : 1}]
+if {$repair ni {0 1}} {
+    error "MTR_PLACE_REPAIR is '$repair', not 0 or 1"
+}
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
-puts "After repair_design"
-report_worst_slack -max -digits 1
-report_tns -digits 1
+if {$repair} {
+    # repair_design skips a net that case analysis holds constant, which
+    # would leave scan_en driving every scan flop from one buffer. The hold
+    # is lifted for the repair and set again after it.
+    unset_case_analysis [get_ports scan_en]
+    repair_design -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    puts "After repair_design"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
 
-# Paths still failing after the placer's own repair are sized and
-# rebuffered here, so the tree starts from a placement that meets timing.
-repair_timing -setup -verbose
-puts "After repair_timing"
-report_worst_slack -max -digits 1
-report_tns -digits 1
+    # Paths still failing after the placer's own repair are sized and
+    # rebuffered here, so the tree starts from a placement that meets
+    # timing.
+    repair_timing -setup -verbose
+    puts "After repair_timing"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+} else {
+    puts "Placement without timing repair (MTR_PLACE_REPAIR 0)"
+}
 
 # ============================================================================
 # Detailed placement

@@ -132,9 +132,11 @@ lappend lines {*}[report_slack "after global route"]
 
 # scan_en is released while the slew and load limits are repaired, because
 # repair_design leaves a net under case analysis alone and the routed
-# scan_en tree broke the slew limit at the clock gates' SE pins.
+# scan_en tree broke the slew limit at the clock gates' SE pins. The
+# margins cover the change to extracted parasitics, which left 19 to 26
+# pins a corner just over the 0.32 ns limit in signoff_02.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -144,9 +146,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -verbose
 lappend lines {*}[report_slack "after setup repair"]
 
-# Hold keeps the 5 ps margin of the tree stage against the change to
-# extracted parasitics.
-repair_timing -hold -hold_margin 5 -verbose
+# Hold gets a 10 ps margin against the change to extracted parasitics,
+# since the 5 ps of the tree stage ended at -3.8 ps at FF once routed
+# (route_03).
+repair_timing -hold -hold_margin 10 -verbose
 lappend lines {*}[report_slack "after hold repair"]
 
 global_route -start_incremental

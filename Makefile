@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan place cts grt route finish gds
+.PHONY: synth floorplan pdn scan place cts grt route eco finish gds
 
 synth:
 	$(call stage,synth,$(BUILD)/1_synth.v,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_arrays.tcl constraints/mtr_func.sdc,\
@@ -61,8 +61,9 @@ scan: pdn
 	$(call stage,scan,$(BUILD)/3_scan.odb,$(BUILD)/pdn.hash flow/scan_insert.tcl,\
 	    $(OPENROAD) flow/scan_insert.tcl)
 
-# PLACE_REPAIR=0 stops after global placement, scan stitching and
-# legalization, without timing repair, which is all that CI's checks read.
+# PLACE_REPAIR=0 places without timing drive and stops after scan
+# stitching and legalization, without timing repair, which is all that
+# CI's checks read.
 PLACE_REPAIR ?= 1
 
 place: scan
@@ -97,8 +98,16 @@ route: grt
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/grt.hash $(BUILD)/route.settings flow/route.tcl,\
 	    MTR_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) LD_PRELOAD=$(JEMALLOC) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl)
 
-finish: route
-	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/route.hash flow/finish.tcl,\
+# Hold, slew and clock slew repair on the routed database, one session a
+# mode, then a detailed route of the touched nets with the route stage's
+# threads and allocator
+eco: route
+	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/route.hash $(BUILD)/route.settings flow/setup.tcl flow/scenes.tcl flow/eco.tcl constraints/mtr_func.sdc constraints/mtr_shift.sdc,\
+	    MTR_ECO_MODE=shift $(OPENROAD) flow/eco.tcl && \
+	    MTR_ECO_MODE=func LD_PRELOAD=$(JEMALLOC) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/eco.hash flow/finish.tcl,\
 	    $(OPENROAD) flow/finish.tcl)
 
 # The technology file lists its LEFs relative to the DEF's folder, so it is

@@ -35,7 +35,8 @@ fourstate-selftest:
 selftests: fourstate-selftest floorplan-check-selftest layout-selftests
 
 # Continuous integration: checks first, then the flow through global
-# placement and legalization, without the timing repair of a full run
+# placement and legalization, without the timing drive and repair of a
+# full run
 ci: PLACE_REPAIR = 0
 ci: model-test selftests fourstate bench floorplan-check early
 

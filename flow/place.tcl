@@ -131,8 +131,20 @@ puts "Port cells held at their pins: [llength $held]"
 # Global placement
 # ============================================================================
 
+# CI's checks read only the legal placement and its constraints, so a run
+# with MTR_PLACE_REPAIR at 0 places without timing drive and leaves out
+# both repairs below. The timing-driven passes take most of the stage.
+set repair [expr {[info exists ::env(MTR_PLACE_REPAIR)] ? $::env(MTR_PLACE_REPAIR) : 1}]
+if {$repair ni {0 1}} {
+    error "MTR_PLACE_REPAIR is '$repair', not 0 or 1"
+}
+
 set place_density 0.62
-global_placement -timing_driven -density $place_density
+if {$repair} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
+}
 
 # The port cells were only held for global placement, so detailed
 # placement may move them onto legal sites.
@@ -156,12 +168,6 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm scan_en] getNet] getName] \
     -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# CI's checks read only the legal placement and its constraints, so a run
-# with MTR_PLACE_REPAIR at 0 leaves out both repairs.
-set repair [expr {[info exists ::env(MTR_PLACE_REPAIR)] ? $::env(MTR_PLACE_REPAIR) : 1}]
-if {$repair ni {0 1}} {
-    error "MTR_PLACE_REPAIR is '$repair', not 0 or 1"
-}
 estimate_parasitics -placement
 if {$repair} {
     # repair_design skips a net that case analysis holds constant, which

@@ -4,7 +4,15 @@
 
 source flow/setup.tcl
 source flow/scenes.tcl
+
+# The clock slew limit is judged at TT, so a typical scene joins the two.
+# Its Liberty is read while there is one scene, and the scene is defined
+# before the database, so that it gets the layer values of setRC.tcl.
+foreach lib [lrange [corner_libs TT] 0 end-2] {
+    read_liberty $lib
+}
 load_scenes
+define_scene tt -mode default -liberty [corner_libs TT]
 
 set reports $build/reports
 file mkdir $reports
@@ -43,9 +51,6 @@ set block [ord::get_db_block]
 # ============================================================================
 # Scenes and extracted parasitics
 # ============================================================================
-
-# The clock slew limit is judged at TT, so a typical scene joins the two.
-define_scene tt -mode default -liberty [corner_libs TT]
 
 proc read_parasitics {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -91,49 +96,96 @@ global_route -start_incremental
 # ============================================================================
 
 # The reset pins keep their hold check in shift only, and missed it by up
-# to 74 ps in signoff_02.
+# to 74 ps in signoff_02. Only their synchronizers' first stages are
+# repaired here, by buffers before the D pin, because OpenSTA passes no
+# clock edge through a clock gate whose SE is held at 1. The rest of shift
+# is therefore not timed as sign-off times it, and repair_timing in this
+# session put hold buffers on input paths that then missed setup in
+# function.
 if {$mode eq "shift"} {
-    repair_timing -hold -hold_margin 3 -verbose
-    lappend lines {*}[report_slack "shift, after hold repair"]
+    set hold_target 5.0
+    set inserted 0
+    foreach name {{u_core_reset.stage_0$_DFF_P_/D} {u_fab_reset.stage_0$_DFF_P_/D}} {
+        set pin   [get_pins $name]
+        set iterm [$block findITerm $name]
+        if {$pin eq "" || $iterm eq "NULL"} {
+            error "no pin $name"
+        }
+        # insert_buffer stops in the legalizer here (signal 8 in
+        # pointOffMacro), so each buffer is made in the database and
+        # legalized with the other new cells below.
+        set box    [$iterm getBBox]
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set start  [get_property $pin slack_min]
+        set count  0
+        while {[get_property $pin slack_min] < $hold_target} {
+            if {$count == 10} {
+                error "$name: hold slack [get_property $pin slack_min] ps after $count buffers"
+            }
+            set source [$iterm getNet]
+            set buffer [odb::dbInst_create $block $master reset_hold_$inserted]
+            set net    [odb::dbNet_create $block reset_hold_net_$inserted]
+            $iterm disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $net
+            $iterm connect $net
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            incr count
+            incr inserted
+        }
+        lappend lines [format "%s: hold %.1f ps, %d buffers, then %.1f ps" $name $start $count [get_property $pin slack_min]]
+    }
+    lappend lines {*}[report_slack "shift, after the reset paths"]
 }
 
 # ============================================================================
 # Function: clock slew
 # ============================================================================
 
-# Tree buffers whose loads see more than 55 ps at TT (60 ps is the limit)
-# go up one size. The tree builder sizes for the placement estimate, and a
-# few leaves with long routed wires broke the limit in signoff_02.
+# Tree buffers whose register or macro clock pins see more than 55 ps at
+# TT (60 ps is the limit) go up one size. The tree builder sizes for the
+# placement estimate, and a few leaves with long routed wires broke the
+# limit in signoff_02.
 if {$mode eq "func"} {
-    set_max_transition 55 -clock_path [all_clocks]
-    utl::teeStringBegin
-    report_check_types -max_slew -violators -scenes tt
-    set slew_report [utl::teeStringEnd]
+    proc typical_slew {pin} {
+        utl::teeStringBegin
+        report_slews $pin -scenes tt
+        set text [utl::teeStringEnd]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "report_slews: unparsed line '[string trim $text]'"
+        }
+        return [expr {max($rise, $fall)}]
+    }
+
+    set clock_slew_limit 55.0
     set upsize [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
         BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
     set resized [dict create]
-    foreach {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    set over    0
+    foreach pin [all_registers -clock_pins] {
+        # The worst scene is never faster than TT, so it screens first.
+        if {[get_property $pin slew_max] <= $clock_slew_limit || [typical_slew $pin] <= $clock_slew_limit} {
             continue
         }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            set inst   [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[dict exists $upsize $master] && ![dict exists $resized [$inst getName]]} {
-                replace_cell [$inst getName] [dict get $upsize $master]
-                dict set resized [$inst getName] "$master -> [dict get $upsize $master]"
+        incr over
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set db_inst [sta::sta_to_db_inst [$driver instance]]
+            set inst    [$db_inst getName]
+            set master  [[$db_inst getMaster] getName]
+            if {[dict exists $upsize $master] && ![dict exists $resized $inst]} {
+                # Tree buffer names hold the '/' of the net that they drive,
+                # which replace_cell reads as hierarchy.
+                $db_inst swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+                dict set resized $inst "$master -> [dict get $upsize $master]"
             }
         }
     }
-    lappend lines "clock buffers resized for slew: [dict size $resized]"
+    lappend lines "clock pins over $clock_slew_limit ps at TT: $over, tree buffers resized: [dict size $resized]"
     dict for {name change} $resized {
         lappend lines "  $name $change"
     }
-    unset_max_transition -clock_path [all_clocks]
+    puts [join [lrange $lines end-[dict size $resized] end] \n]
 }
 
 # ============================================================================
@@ -146,6 +198,7 @@ if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     set_case_analysis 0 [get_ports scan_en]
 
+    repair_timing -setup -verbose
     repair_timing -hold -hold_margin 3 -verbose
     lappend lines {*}[report_slack "func, after repair"]
 }

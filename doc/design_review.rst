@@ -194,3 +194,20 @@ from the second, and D1 to D7 from the implementation runs.
      - The route stage loads jemalloc, with which memory falls back
        between the router's batches; swap is still kept beside it.
      - runs route_01 and route_02
+   * - D8
+     - The flow repairs hold in the functional mode only, where the reset
+       pins carry a hold exception. In shift they are tester inputs, and
+       their synchronizers' first stages missed hold by up to 73.8 ps at
+       SS (signoff_02).
+     - serious
+     - The eco stage's shift session buffers those two D pins on the
+       routed database (flow/eco.tcl).
+     - runs signoff_02 and eco_01; sign-off slack in shift
+   * - D9
+     - Slew at 19 to 26 pins a corner and clock slew at 11 register clock
+       pins went over their limits once routed, because repair_design ran
+       last on global-route estimates.
+     - minor
+     - Slew margins at global route, and the eco stage's repair of slew,
+       load and tree buffers on extracted parasitics.
+     - runs signoff_02 and eco_01; sign-off electrical and clocks

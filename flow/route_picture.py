@@ -32,10 +32,12 @@ for name, (colour, number) in SHOWN.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/0"
     properties.name = name
+    # Solid and opaque, since transparent layers darken to black where
+    # all six overlap at this scale.
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 1
-    properties.transparent = True
+    properties.dither_pattern = 0
+    properties.transparent = False
     view.insert_layer(view.end_layers(), properties)
     found.append(name)
 if len(found) < 6:
@@ -43,5 +45,5 @@ if len(found) < 6:
     raise SystemExit(1)
 
 view.zoom_fit()
-view.save_image(image, 1200, 800)
+view.save_image_with_options(image, 1500, 1000, 0, 3, 0, pya.DBox(), False)
 print(f"{image}: layers {', '.join(found)}")

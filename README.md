@@ -104,18 +104,17 @@ It runs the reference model's tests, the self-tests of the project's own
 checks, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan, power grid, scan
 insertion and placement, the floorplan and scan check, and `signoff run
---early` on the placed database. `build/` is a scratch folder. On this machine
-(15 cores) the whole target takes about 50 minutes, 30 of them in placement.
-A run from a clean clone of commit `e9ee886` gave the figures of place_04 to
-the last digit, one of commit `c312d52` passed in 49 minutes, and one of
-commit `a690f89` (with an empty HOME, `THREADS=7`) passed in 75 minutes
-while the flow's own placement ran beside it.
+--early` on the placed database. CI's placement (`PLACE_REPAIR=0`, set by
+the `ci` target) has no timing drive and no timing repair, because its
+checks read only the legal placement, the chains and the constraints; the
+place stage then takes 6 minutes instead of 48. `build/` is a scratch
+folder.
 
 Other targets:
 
 | Target | Work |
 |---|---|
-| `make gds` | the flow stages synth, floorplan, pdn, scan, place, cts, grt, route, finish and gds, each run again only when the content of its inputs changes |
+| `make gds` | the flow stages synth, floorplan, pdn, scan, place, cts, grt, route, eco, finish and gds, each run again only when the content of its inputs changes |
 | `make signoff` | `make gds`, then the whole `signoff run` and the project's own checks (four-state, scan shift and its self-test, SLVT share, utilization and outline, clock skew and insertion) |
 | `make handoff` | `make gds`, then the hand-off views (doc/handoff.rst) |
 | `make picture` | `make gds`, then the README's picture of the routed layout (doc/images/mtr_route.png, generated) |
@@ -127,6 +126,16 @@ starts at 0, so 1 runs two iterations). It loads jemalloc (Debian's `libjemalloc
 without it. The router's memory grows with the share of the block that it
 has routed, not with its threads, and peaked at 47.8 GB in run route_03, so
 the route stage needs swap beside this machine's 47 GB.
+
+The eco stage repairs the routed database on extracted parasitics
+(flow/eco.tcl). A first session with the shift SDC buffers the D pins of the
+two reset synchronizers' first stages, whose hold check exists in shift
+only. A second session with the functional SDC and SS, TT and FF scenes
+upsizes the tree buffers of clock pins over 55 ps at TT, repairs slew and
+load (scan_en released), setup and hold, legalizes only the new and resized
+cells, takes the wires off every touched net and routes them again with
+the route stage's threads. It writes `5_eco.odb`, which the finish stage
+reads.
 
 | Folder | Content |
 |---|---|

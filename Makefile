@@ -100,14 +100,17 @@ route: grt
 
 # Hold, slew and clock slew repair on the routed database, one session a
 # mode, then a detailed route of the touched nets with the route stage's
-# threads and allocator
+# threads and allocator. It is kept out of make gds, because its detailed
+# route reported 1.9 million violations a third of the way through its
+# first iteration in run eco_01 and was stopped; finish reads the route
+# stage's database.
 eco: route
 	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/route.hash $(BUILD)/route.settings flow/setup.tcl flow/scenes.tcl flow/eco.tcl constraints/mtr_func.sdc constraints/mtr_shift.sdc,\
 	    MTR_ECO_MODE=shift $(OPENROAD) flow/eco.tcl && \
 	    MTR_ECO_MODE=func LD_PRELOAD=$(JEMALLOC) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 
-finish: eco
-	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/eco.hash flow/finish.tcl,\
+finish: route
+	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/route.hash flow/finish.tcl,\
 	    $(OPENROAD) flow/finish.tcl)
 
 # The technology file lists its LEFs relative to the DEF's folder, so it is

@@ -20,7 +20,10 @@ route_02 is that of its global route (grt_03). route_03 gives the finish
 stage's extracted timing and the router's count, and signoff_02 the
 sign-off figures: worst setup at SS in function, hold at FF in function,
 DRC markers of the deck on its sampled windows, final utilization and the
-standard-cell area of the size check.
+standard-cell area of the size check. route_04 gives the finish stage's
+extracted timing and the router's count, eco_01 the flow's own figures
+after its repairs, before the route that was stopped, and signoff_03 the
+command's timing on route_04's layout.
 SRAM paths rest on the macros' typical-only view (estimates). Area is the
 placed standard-cell area, and the macros add 7,629 um2. Util is the
 standard-cell and macro area over the core.
@@ -45,6 +48,11 @@ place_06    placement  -55.4         -187.5       not run     n/a   not run   53
 cts_03      glob. rte  +3.2          0.0          +5.0 (FF)   0     not run   n/a   n/a
 route_03    det. rte   +12.7         0.0          -3.8 (FF)   0     3,873     n/a   n/a
 signoff_02  sign-off   +10.7         0.0          -3.8 (FF)   n/a   72        55.6  26,450
+place_07    placement  -44.2         -211.5       not run     n/a   not run   53.0  25,024
+cts_04      glob. rte  +1.0          0.0          +9.7 (FF)   0     not run   n/a   n/a
+route_04    det. rte   +29.9         0.0          -0.6 (FF)   0     0         n/a   n/a
+eco_01      ECO        +29.9         0.0          +3.4 (FF)   n/a   stopped   n/a   n/a
+signoff_03  sign-off   +21.9         0.0          -5.2 (FF)   n/a   not run   n/a   n/a
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -107,4 +115,19 @@ route_03    detailed routing of cts_03 capped at two iterations with 14
 signoff_02  whole sign-off on route_03's layout in both modes: setup met
             everywhere, hold, slew, clock slew, port skew, DRC (72 markers on
             the sampled windows) and LVS (116 shorts) open (signoff_02.rst)
+place_07    synthesis to placement from an empty folder with the flow of
+            cf4b607 (route_04.rst)
+cts_04      tree and global route with a 15% slew margin and a 10 ps hold
+            margin at global route (route_04.rst)
+route_04    detailed route of cts_04 with 14 threads and the cap at 25: zero
+            router violations after iteration 7 (2 h 19 min), no antenna
+            violation; the finish stage's extracted timing is given
+            (route_04.rst)
+eco_01      hold, slew and clock slew repair on route_04's database; the
+            repairs worked, the route of the touched nets reported 1.9
+            million violations and was stopped, and the stage left make gds
+            (eco_01.rst); figures are the flow's own before its route
+signoff_03  slack, clocks and electrical on route_04's layout: setup met,
+            electrical passes, hold misses by up to 5.2 ps in function and
+            30.2 ps in shift (signoff_03.rst)
 ==========  =================================================================

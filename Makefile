@@ -75,9 +75,11 @@ cts: place
 	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash flow/setup.tcl flow/scenes.tcl flow/cts.tcl constraints/mtr_func.sdc,\
 	    $(OPENROAD) flow/cts.tcl)
 
+# The shift session buffers the reset synchronizers' D pins, whose hold
+# check exists in shift only, before the global route.
 grt: cts
-	$(call stage,grt,$(BUILD)/5_grt.odb,$(BUILD)/cts.hash flow/global_route.tcl,\
-	    $(OPENROAD) flow/global_route.tcl)
+	$(call stage,grt,$(BUILD)/5_grt.odb,$(BUILD)/cts.hash flow/shift_hold.tcl flow/global_route.tcl constraints/mtr_shift.sdc,\
+	    $(OPENROAD) flow/shift_hold.tcl && $(OPENROAD) flow/global_route.tcl)
 
 # The router's memory follows the routed area, not its threads, so it gets
 # more threads than the other stages. Its result repeats only at this count.

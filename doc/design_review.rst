@@ -200,14 +200,19 @@ from the second, and D1 to D7 from the implementation runs.
        their synchronizers' first stages missed hold by up to 73.8 ps at
        SS (signoff_02).
      - serious
-     - The eco stage's shift session buffers those two D pins on the
-       routed database (flow/eco.tcl).
-     - runs signoff_02 and eco_01; sign-off slack in shift
+     - The global-route stage's first session (flow/shift_hold.tcl)
+       reads the shift SDC and buffers those two D pins before routing;
+       the eco stage's shift session did the same on the routed database
+       (flow/eco.tcl, eco_01).
+     - runs signoff_02, eco_01 and route_05; sign-off slack in shift
    * - D9
      - Slew at 19 to 26 pins a corner and clock slew at 11 register clock
        pins went over their limits once routed, because repair_design ran
        last on global-route estimates.
      - minor
-     - Slew margins at global route, and the eco stage's repair of slew,
-       load and tree buffers on extracted parasitics.
-     - runs signoff_02 and eco_01; sign-off electrical and clocks
+     - Slew margins at global route, and there a screen of the clock
+       pins at TT that upsizes the tree buffers of pins over 50 ps; the
+       eco stage's repair of slew, load and tree buffers on extracted
+       parasitics was tried as well (eco_01).
+     - runs signoff_02, eco_01, signoff_03 and route_05; sign-off
+       electrical and clocks

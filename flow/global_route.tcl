@@ -4,13 +4,16 @@
 
 source flow/setup.tcl
 source flow/scenes.tcl
+
 load_scenes
 
 set out     $build
 set reports $out/reports
 file mkdir $reports
 
-read_db $out/5_cts.odb
+# The tree's database with the reset synchronizers' shift hold buffers
+# (flow/shift_hold.tcl)
+read_db $out/5_cts_shift.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -146,10 +149,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -verbose
 lappend lines {*}[report_slack "after setup repair"]
 
-# Hold gets a 10 ps margin against the change to extracted parasitics,
-# since the 5 ps of the tree stage ended at -3.8 ps at FF once routed
-# (route_03).
-repair_timing -hold -hold_margin 10 -verbose
+# Hold gets a 16 ps margin against the change to extracted parasitics:
+# the 5 ps of the tree stage ended at -3.8 ps at FF once routed (route_03),
+# and 10 ps at -5.2 ps at FF on scan_in[14] (signoff_03 on route_04).
+repair_timing -hold -hold_margin 16 -verbose
 lappend lines {*}[report_slack "after hold repair"]
 
 global_route -start_incremental

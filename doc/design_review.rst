@@ -210,9 +210,11 @@ from the second, and D1 to D7 from the implementation runs.
        pins went over their limits once routed, because repair_design ran
        last on global-route estimates.
      - minor
-     - Slew margins at global route, and there a screen of the clock
-       pins at TT that upsizes the tree buffers of pins over 50 ps; the
-       eco stage's repair of slew, load and tree buffers on extracted
-       parasitics was tried as well (eco_01).
+     - Slew margins at global route fixed the slew (signoff_03). For
+       clock slew, the eco stage's upsizing of tree buffers on extracted
+       parasitics (eco_01) and an upsizing at global route (route_05,
+       stopped by EST-0104) were tried; neither is in the flow, and the
+       worst pin, the core reset synchronizer's, hangs on a long wire
+       that a larger driver does not mend.
      - runs signoff_02, eco_01, signoff_03 and route_05; sign-off
        electrical and clocks

@@ -212,6 +212,97 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 
 estimate_parasitics -placement
+
+# ============================================================================
+# Clock pins on long wires
+# ============================================================================
+
+# The tree builder leaves a few clock pins far from the driver of their
+# net: the core reset synchronizer's first stage sits at the south edge
+# beside its port, 141 um from its level-6 tree buffer, and eight skid
+# registers of hit-list word 2 hang 45 um from their leaf buffer. Once
+# routed they broke the 60 ps clock slew limit at TT (87.3 ps in
+# signoff_02; 10 pins over 50 ps at TT on global-route parasitics in this
+# flow's run grt_05), and a larger driver does not mend a long wire. The
+# pins of each net that are over the threshold at SS on placement
+# parasitics get a buffer of their own, halfway between the net's driver
+# and their centroid. At 45 ps the screen takes every pin that global
+# route showed over 50 ps at TT in grt_05 (12 pins on 4 nets).
+proc split_slow_clock_pins {threshold master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    set groups [dict create]
+    set worst  0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $threshold} {
+            continue
+        }
+        set worst [expr {max($worst, $slew)}]
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} {
+            error "no database pin for [get_full_name $pin]"
+        }
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    set lines [list [format "clock pins over %.0f ps at SS: %d on %d nets, worst %.1f ps" \
+        $threshold [llength [concat {*}[dict values $groups]]] [dict size $groups] $worst]]
+    set index 0
+    dict for {net_name iterms} $groups {
+        set net    [$block findNet $net_name]
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            error "clock net $net_name has no driver"
+        }
+        set box [$driver getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set pins_x [expr {$sum_x / [llength $iterms]}]
+        set pins_y [expr {$sum_y / [llength $iterms]}]
+        set buffer [odb::dbInst_create $block $master "clkbuf_split_$index"]
+        set split  [odb::dbNet_create $block "clknet_split_$index"]
+        $split setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $split
+        }
+        $buffer setLocation [expr {($driver_x + $pins_x) / 2}] [expr {($driver_y + $pins_y) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend lines [format "  %s: %d pins at %.1f %.1f um, driver at %.1f %.1f um" $net_name [llength $iterms] \
+            [expr {$pins_x / double($::dbu)}] [expr {$pins_y / double($::dbu)}] \
+            [expr {$driver_x / double($::dbu)}] [expr {$driver_y / double($::dbu)}]]
+        incr index
+    }
+    return $lines
+}
+
+set split_lines [split_slow_clock_pins 45.0 BUFx8_ASAP7_75t_L]
+puts [join $split_lines \n]
+detailed_placement
+# The timing graph takes in the new tree buffers only once the SDC is read
+# again (their slews read 0 before), and the clocks are then propagated
+# through them.
+read_constraints $func_sdc
+estimate_parasitics -placement
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+}
+lappend split_lines [format "worst clock pin slew at SS after the split: %.1f ps" $worst_clock_slew]
+puts [lindex $split_lines end]
+
 set tree_arrival [report_arrivals "after the tree"]
 set tree_slack   [report_slack "after the tree"]
 report_clock_skew -setup -digits 1
@@ -271,7 +362,7 @@ foreach inst [$block getInsts] {
 
 set lines [list "clock tree [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]" \
     "  cells $cells   clock buffers $buffers"]
-foreach line [concat $sram_leaves $tree_arrival $tree_slack $setup_slack $hold_slack $final_arrival $final_slack] {
+foreach line [concat $sram_leaves $split_lines $tree_arrival $tree_slack $setup_slack $hold_slack $final_arrival $final_slack] {
     lappend lines "  $line"
 }
 set record [open $out/runs.txt a]

@@ -4,7 +4,6 @@
 
 source flow/setup.tcl
 source flow/scenes.tcl
-
 load_scenes
 
 set out     $build
@@ -149,10 +148,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -verbose
 lappend lines {*}[report_slack "after setup repair"]
 
-# Hold gets a 16 ps margin against the change to extracted parasitics:
-# the 5 ps of the tree stage ended at -3.8 ps at FF once routed (route_03),
-# and 10 ps at -5.2 ps at FF on scan_in[14] (signoff_03 on route_04).
-repair_timing -hold -hold_margin 16 -verbose
+# Hold gets a 10 ps margin against the change to extracted parasitics,
+# since the 5 ps of the tree stage ended at -3.8 ps at FF once routed
+# (route_03). With 10 ps, route_04 still missed by 5.2 ps at FF on
+# scan_in[14] (signoff_03); a margin of 16 ps did not converge at this
+# stage (grt_05: over 3,400 buffers in 40 minutes, with about 10,000
+# endpoints under 16 ps on placement parasitics, mostly scan-in pins).
+repair_timing -hold -hold_margin 10 -verbose
 lappend lines {*}[report_slack "after hold repair"]
 
 global_route -start_incremental

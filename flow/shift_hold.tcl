@@ -14,10 +14,12 @@
 # repair on the routed, extracted database took 7 BUFx2 to bring shift hold
 # at SS from -35.3 to +16.0 ps.
 #
-# repair_timing is not used here: in shift it also buffered input paths
-# that then missed setup in function by 6.8 ps (eco_01), and OpenSTA passes
-# no clock edge through a clock gate whose SE is held at 1, so the registers
-# behind the gates are not timed in shift as sign-off times them.
+# The reset paths are buffered by hand, not by repair_timing: in shift it
+# also buffered input paths that then missed setup in function by 6.8 ps
+# (eco_01). repair_timing then mends the other shift hold misses, with the
+# input ports left out. OpenSTA passes no clock edge through a clock gate
+# whose SE is held at 1, so the registers behind the gates are not timed in
+# shift here as sign-off times them.
 
 source flow/setup.tcl
 source flow/scenes.tcl
@@ -34,6 +36,10 @@ set ::clock_tree_built 1
 read_constraints constraints/mtr_shift.sdc
 
 set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
 estimate_parasitics -placement
 set lines [report_slack "shift, placement parasitics, before"]
 
@@ -47,7 +53,6 @@ if {$master eq "NULL"} {
     error "no master BUFx2_ASAP7_75t_L"
 }
 
-set new_cells {}
 set inserted 0
 foreach name {{u_core_reset.stage_0$_DFF_P_/D} {u_fab_reset.stage_0$_DFF_P_/D}} {
     set pin   [get_pins $name]
@@ -77,7 +82,6 @@ foreach name {{u_core_reset.stage_0$_DFF_P_/D} {u_fab_reset.stage_0$_DFF_P_/D}} 
         $iterm connect $net
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        lappend new_cells $buffer
         incr count
         incr inserted
         estimate_parasitics -placement
@@ -86,10 +90,22 @@ foreach name {{u_core_reset.stage_0$_DFF_P_/D} {u_fab_reset.stage_0$_DFF_P_/D}} 
         [get_property $pin slack_min]]
 }
 
+lappend lines {*}[report_slack "shift, placement parasitics, after $inserted reset buffers"]
+
+# Scan-in paths between registers then miss hold in shift alone (-18.7 ps
+# at FF on seeder lane SI pins after the tree of cts_05, where function
+# holds them above its 5 ps margin). They are repaired here with the input
+# ports left out by a false hold path that this session alone reads: in
+# eco_01 the shift repair of the input paths broke setup in function by
+# 6.8 ps, and the functional repair at global route already covers the
+# scan_in ports into their first SI pins.
+set_false_path -hold -from [all_inputs]
+repair_timing -hold -hold_margin 5 -verbose
+
 # Only the new cells move: the others are locked around the legalizer.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -102,7 +118,7 @@ global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
-lappend lines {*}[report_slack "shift, placement parasitics, after $inserted reset buffers"]
+lappend lines {*}[report_slack "shift, placement parasitics, after the hold repair"]
 puts [join $lines \n]
 
 write_db $build/5_cts_shift.odb

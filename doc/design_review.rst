@@ -201,10 +201,12 @@ from the second, and D1 to D7 from the implementation runs.
        SS (signoff_02).
      - serious
      - The global-route stage's first session (flow/shift_hold.tcl)
-       reads the shift SDC and buffers those two D pins before routing;
-       the eco stage's shift session did the same on the routed database
-       (flow/eco.tcl, eco_01).
-     - runs signoff_02, eco_01 and route_05; sign-off slack in shift
+       reads the shift SDC, buffers those two D pins before routing and
+       repairs the other shift hold misses with the input ports left out;
+       the eco stage's shift session buffered the D pins on the routed
+       database (flow/eco.tcl, eco_01).
+     - runs signoff_02, eco_01, grt_05 and cts_05; sign-off slack in
+       shift, not yet run on a layout with this repair
    * - D9
      - Slew at 19 to 26 pins a corner and clock slew at 11 register clock
        pins went over their limits once routed, because repair_design ran
@@ -212,9 +214,10 @@ from the second, and D1 to D7 from the implementation runs.
      - minor
      - Slew margins at global route fixed the slew (signoff_03). For
        clock slew, the eco stage's upsizing of tree buffers on extracted
-       parasitics (eco_01) and an upsizing at global route (route_05,
-       stopped by EST-0104) were tried; neither is in the flow, and the
-       worst pin, the core reset synchronizer's, hangs on a long wire
-       that a larger driver does not mend.
-     - runs signoff_02, eco_01, signoff_03 and route_05; sign-off
-       electrical and clocks
+       parasitics (eco_01) and an upsizing at global route (grt_05) were
+       tried, but the worst pin, the core reset synchronizer's, hangs on
+       a long wire that a larger driver does not mend. The tree stage now
+       gives the pins over 45 ps at SS a buffer of their own halfway
+       along their wire (cts_05).
+     - runs signoff_02, eco_01, signoff_03, grt_05 and cts_05; sign-off
+       electrical and clocks, not yet run on a layout with the split

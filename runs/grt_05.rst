@@ -3,9 +3,9 @@
    grt_05.rst : global-route trials of the repairs that the eco stage held
    ----------------------------------------------------------------------------
 
-==============================================================
+==================================================================
 Run grt_05: Shift Hold, Clock Slew and Hold Margin at Global Route
-==============================================================
+==================================================================
 
 1 Runs
 ======
@@ -15,7 +15,11 @@ detailed routing, so that the route stage routes their cells with the
 rest and no route of touched nets is needed. ``make cts THREADS=8`` was run
 from an empty build folder at commit 3d2ea2e, and then three tries of the
 grt stage (``make grt THREADS=8``) on its tree, each stopped or failed as
-given below. A fourth ran in a scratch folder (``MTR_BUILD``) beside them.
+given below: the first two with the clock buffer upsizing of section 3 and
+a 16 ps hold margin, not committed, and the third with the scripts of
+commit 9daa6e3. A fourth ran in a scratch folder (``MTR_BUILD``) beside
+them, from an uncommitted copy of the stage's script with the upsizing, the
+parasitics estimated again after it, and a 10 ps margin.
 Synthesis to the tree repeated place_07 and cts_04 to the figure: 189,152
 placed cells, WNS -44.2 ps after placement, 202,730 cells and 3,490 clock
 buffers after the tree, register arrival spread 138.3 ps.
@@ -93,6 +97,10 @@ a margin on the input paths alone.
 5 Outcome
 =========
 
-The shift hold session stays in the grt stage (commit 9daa6e3). The clock
-screen at global route was dropped for the split in the tree stage, and
-the hold margin is 10 ps again.
+The shift hold session stays in the grt stage (commit 9daa6e3), and also
+repairs shift hold with the input ports left out since commit 7fa1b90
+(cts_05.rst). The clock screen at global route was dropped for the split
+in the tree stage (cts_05.rst), and the hold margin is 10 ps again. With
+10 ps, the fourth try's hold repair ended at +10.3 ps at SS and +9.7 ps at
+FF after its incremental route, and setup at +1.0 ps at SS, the figures of
+cts_04.

@@ -23,7 +23,8 @@ DRC markers of the deck on its sampled windows, final utilization and the
 standard-cell area of the size check. route_04 gives the finish stage's
 extracted timing and the router's count, eco_01 the flow's own figures
 after its repairs, before the route that was stopped, and signoff_03 the
-command's timing on route_04's layout.
+command's timing on route_04's layout. grt_05 and cts_05 give the
+global-route stage's own figures after its incremental route.
 SRAM paths rest on the macros' typical-only view (estimates). Area is the
 placed standard-cell area, and the macros add 7,629 um2. Util is the
 standard-cell and macro area over the core.
@@ -53,6 +54,8 @@ cts_04      glob. rte  +1.0          0.0          +9.7 (FF)   0     not run   n/
 route_04    det. rte   +29.9         0.0          -0.6 (FF)   0     0         n/a   n/a
 eco_01      ECO        +29.9         0.0          +3.4 (FF)   n/a   stopped   n/a   n/a
 signoff_03  sign-off   +21.9         0.0          -5.2 (FF)   n/a   not run   n/a   n/a
+grt_05      glob. rte  +1.0          0.0          +9.7 (FF)   0     not run   n/a   n/a
+cts_05      glob. rte  +1.4          0.0          +9.6 (FF)   0     not run   n/a   n/a
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -130,4 +133,13 @@ eco_01      hold, slew and clock slew repair on route_04's database; the
 signoff_03  slack, clocks and electrical on route_04's layout: setup met,
             electrical passes, hold misses by up to 5.2 ps in function and
             30.2 ps in shift (signoff_03.rst)
+grt_05      the eco stage's repairs tried at global route on a repeat of
+            place_07 and cts_04: the shift session for the reset
+            synchronizers works; a clock buffer upsizing stopped repair_design
+            with EST-0104, and a 16 ps hold margin did not converge; the
+            figures are those of the scratch try with a 10 ps margin
+            (grt_05.rst)
+cts_05      tree with slow clock pins split onto buffers of their own and
+            shift hold repaired with the inputs left out, judged at global
+            route; not routed (cts_05.rst)
 ==========  =================================================================

@@ -37,6 +37,20 @@ checks passing. The whole run has not been repeated on route_04's layout,
 so its DRC, LVS and routing figures are not known. Every miss and its cause
 stand in signoff/pending.
 
+Since route_04 the repairs that the eco stage held have moved ahead of
+detailed routing, and were judged at global route only (runs grt_05 and
+cts_05; no route or sign-off run has used them yet). The tree stage gives
+clock pins over 45 ps at SS a buffer of their own halfway along their wire,
+which took the worst clock pin slew on placement parasitics from 160.4 ps
+(the core reset synchronizer, 141 um from its tree buffer) to 38.3 ps. The
+global-route stage's first session reads the shift SDC, buffers the reset
+synchronizers' D pins and repairs the other shift hold misses with the
+input ports left out (shift hold at SS from -79.3 to +21.0 ps on placement
+parasitics). At global route with both, setup is +1.4 ps at SS, hold +9.6
+ps at FF, with no overflow, and no clock pin is over 40 ps at TT on
+global-route parasitics, against 87.8 ps before (cts_05, flow of commit
+7fa1b90).
+
 The RTL is frozen at commit `785633c`, and the outline with it (die 309.42
 x 206.28 um, core 305.10 x 201.96 um). The figures marked route_04 and
 signoff_03 come from the flow of commits cf4b607 (placement) and 8d3c547
@@ -136,6 +150,15 @@ starts at 0, so 1 runs two iterations). It loads jemalloc (Debian's `libjemalloc
 without it. The router's memory grows with the share of the block that it
 has routed, not with its threads, and peaked at 47.8 GB in run route_03, so
 the route stage needs swap beside this machine's 47 GB.
+
+The grt stage runs two sessions. The first (flow/shift_hold.tcl) reads
+the shift SDC on the tree's database: it puts buffers before the D pins of
+the two reset synchronizers' first stages, whose hold check exists in
+shift only, until they have 20 ps of hold slack on placement parasitics,
+and then repairs the other shift hold misses with `repair_timing -hold`
+and a false hold path from the input ports that only this session reads.
+The second (flow/global_route.tcl) routes globally and repairs slew, load,
+setup and hold with the functional SDC.
 
 `make eco` is a trial of a repair on the routed database (flow/eco.tcl),
 kept out of `make gds`. A first session with the shift SDC buffers the D

@@ -107,13 +107,24 @@ route: grt
 	    MTR_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) LD_PRELOAD=$(JEMALLOC) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl)
 
 # Hold and slew repair on the routed database by threshold-flavor swaps
-# (LVT and SLVT twins share their layout), so no wire changes. The
-# functional session swaps and the shift session reports both checks on
-# the result.
+# (LVT and SLVT twins share their layout), so no wire changes. Each session
+# loads one corner, as sign-off does: repair at SS, FF and TT in turn, then
+# SS setup and hold judged again, and reports of both modes at each corner,
+# side by side (flow/eco_swap.tcl says why).
+ECO_REPORTS := func:TT func:FF shift:SS shift:TT shift:FF
+
 eco: route
 	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/route.hash flow/setup.tcl flow/scenes.tcl flow/eco_swap.tcl constraints/mtr_func.sdc constraints/mtr_shift.sdc,\
-	    MTR_ECO_MODE=func $(OPENROAD) flow/eco_swap.tcl && \
-	    MTR_ECO_MODE=shift $(OPENROAD) flow/eco_swap.tcl)
+	    for step in extract repair_ss repair_ff repair_tt check_ss; do \
+	        MTR_ECO_STEP=$$step $(OPENROAD) flow/eco_swap.tcl > $(BUILD)/logs/eco_$$step.log 2>&1 \
+	            || { echo "eco $$step failed: log in $(BUILD)/logs/eco_$$step.log"; exit 1; }; \
+	    done && \
+	    pids=""; for report in $(ECO_REPORTS); do \
+	        MTR_ECO_STEP=report MTR_ECO_MODE=$${report%:*} MTR_ECO_CORNER=$${report#*:} \
+	            openroad -exit -no_init -threads 2 flow/eco_swap.tcl > $(BUILD)/logs/eco_report_$${report%:*}_$${report#*:}.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    test $$status = 0 || { echo "an eco report session failed: logs in $(BUILD)/logs/eco_report_*.log"; exit 1; })
 
 # Hold, slew and clock slew repair with new cells, one session a mode, then
 # a detailed route of the touched nets with jemalloc. It is kept out of

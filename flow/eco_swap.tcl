@@ -2,98 +2,111 @@
 # eco_swap.tcl : threshold-flavor repair on the routed database
 # ----------------------------------------------------------------------------
 
+# One session a corner. Sign-off times each corner in a session of its own,
+# reads the parasitics before the constraints, and the port delays count
+# from the register clock pin that at_mean_arrival picks at the loaded
+# corner. With SS, TT and FF in one session, the FF scene's worst hold
+# read 0.0 ps (eco_04), while sign-off read -2.5 ps at FF on the input
+# path scan_in[14] into a used-mask row (signoff_05); a session with FF
+# alone, parasitics first, read that path at -2.47 ps, as sign-off did.
+# The steps, chosen by MTR_ECO_STEP:
+#   extract    5_route.odb                   extraction only, no database
+#   repair_ss  5_route.odb  -> 5_eco_ss.odb  clock, setup, hold and slew at SS
+#   repair_ff  5_eco_ss.odb -> 5_eco_ff.odb  hold at FF
+#   repair_tt  5_eco_ff.odb -> 5_eco_tt.odb  hold at TT
+#   check_ss   5_eco_tt.odb -> 5_eco.odb     SS setup and hold again; FF and
+#                                            TT swaps are undone, last first,
+#                                            until both stand where repair_ss
+#                                            left them
+#   report     5_eco.odb, MTR_ECO_MODE func or shift, MTR_ECO_CORNER
+# A swap changes no wire, so the extract step's parasitics serve them all.
+
+# setup.tcl reads the SS Liberty, and OpenSTA times a cell with the first
+# library that holds it, so its reads are skipped here and each session
+# reads its own corner's.
+rename read_liberty mtr_read_liberty
+proc read_liberty {args} {}
 source flow/setup.tcl
+rename read_liberty {}
+rename mtr_read_liberty read_liberty
 source flow/scenes.tcl
 
 set reports $build/reports
 file mkdir $reports
 
-# The typical scene joins the slow and fast ones, since sign-off judges
-# hold at all three. Its Liberty is read while there is one scene, as in
-# eco.tcl.
-foreach lib [lrange [corner_libs TT] 0 end-2] {
-    read_liberty $lib
+proc env_or {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-load_scenes
-define_scene tt -mode default -liberty [corner_libs TT]
-set scenes {ss tt ff}
 
-# One session a mode. The functional session makes the swaps, and the
-# shift session reads its database and reports both checks, since the
-# tree and the scan paths are the same in both modes.
-set mode [expr {[info exists ::env(MTR_ECO_MODE)] ? $::env(MTR_ECO_MODE) : ""}]
-switch -- $mode {
-    func {
-        set input $build/5_route.odb
-        set sdc   $func_sdc
-    }
-    shift {
-        set input $build/5_eco.odb
-        set sdc   constraints/mtr_shift.sdc
+set step [env_or MTR_ECO_STEP ""]
+set mode func
+switch -- $step {
+    extract   { set corner SS; set input $build/5_route.odb;  set output "" }
+    repair_ss { set corner SS; set input $build/5_route.odb;  set output $build/5_eco_ss.odb }
+    repair_ff { set corner FF; set input $build/5_eco_ss.odb; set output $build/5_eco_ff.odb }
+    repair_tt { set corner TT; set input $build/5_eco_ff.odb; set output $build/5_eco_tt.odb }
+    check_ss  { set corner SS; set input $build/5_eco_tt.odb; set output $build/5_eco.odb }
+    report {
+        set corner [env_or MTR_ECO_CORNER ""]
+        set mode   [env_or MTR_ECO_MODE ""]
+        set input  $build/5_eco.odb
+        set output ""
+        if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+            error "report needs MTR_ECO_CORNER SS, TT or FF and MTR_ECO_MODE func or shift, not '$corner' and '$mode'"
+        }
     }
     default {
-        error "MTR_ECO_MODE is '$mode', not func or shift"
+        error "MTR_ECO_STEP is '$step', not extract, repair_ss, repair_ff, repair_tt, check_ss or report"
     }
 }
+set sdc [expr {$mode eq "func" ? $func_sdc : "constraints/mtr_shift.sdc"}]
+set session [string tolower "$step $mode $corner"]
+set limits_file $build/eco_limits.txt
 
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
 read_db $input
-source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# ============================================================================
+# Parasitics, then constraints
+# ============================================================================
+
+# The extraction runs in a session of its own that never writes the
+# database: extract_parasitics rewrites the routed wires in the block
+# (route_07's eco output had 422,191 wire segments in its DEF against
+# 3,494,569 from the route, and its GDS failed the sign-off's DRC with
+# 53,332 V1 enclosure markers and 23 wires missing), so every session that
+# writes a database reads the route's wires untouched.
+if {$step eq "extract"} {
+    source $platform/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_swap.spef
+    exit
+}
+read_spef $build/eco_swap.spef
 set ::clock_tree_built 1
 read_constraints $sdc
 
-# ============================================================================
-# Parasitics
-# ============================================================================
-
-# A swap of threshold flavor changes no wire, so the routed database's
-# extraction serves both sessions.
-define_process_corner -ext_model_index 0 X
-if {$mode eq "func"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco_swap.spef
-}
-foreach scene $scenes {
-    read_spef -corner $scene $build/eco_swap.spef
-}
-
 proc worst {check} {
-    set slack 1e30
-    foreach scene $::scenes {
-        set slack [expr {min($slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $check]])}]
-    }
-    return $slack
+    return [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 }
 
 proc hold_tns {} {
-    set total 0.0
-    foreach scene $::scenes {
-        set total [expr {$total + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]}]
-    }
-    return $total
+    return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 }
 
-proc summary {stage} {
-    set line [format "%-28s setup %7.1f ps  hold %7.1f ps  hold TNS %8.1f ps" $stage [worst max] [worst min] [hold_tns]]
+proc summary {label} {
+    set line [format "%-34s setup %7.1f ps  hold %7.1f ps  hold TNS %8.1f ps" $label [worst max] [worst min] [hold_tns]]
     puts $line
     return $line
 }
 
-proc scene_lines {} {
-    set lines {}
-    foreach scene $::scenes {
-        lappend lines [format "  %-9s setup %8.1f ps  hold %7.1f ps" $scene \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
-    }
-    puts [join $lines \n]
-    return $lines
-}
-
 proc write_record {lines} {
     set record [open $::build/runs.txt a]
-    puts $record "eco $::mode [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]"
+    puts $record "eco $::session [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]"
     foreach line $lines {
         puts $record "  $line"
     }
@@ -101,13 +114,26 @@ proc write_record {lines} {
     close $record
 }
 
-set lines [list [summary "$mode, routed and extracted"] {*}[scene_lines]]
+set lines [list [summary "$session, start"]]
 
-# The shift session only reports.
-if {$mode eq "shift"} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_shift_electrical.txt
+# A report session writes its corner's figures and the electrical checks.
+if {$step eq "report"} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $reports/5_eco_[string tolower "${mode}_$corner"]_electrical.txt
+    report_checks -path_delay min -group_path_count 5 -format end \
+        > $reports/5_eco_[string tolower "${mode}_$corner"]_hold.txt
     write_record $lines
     exit
+}
+
+# The setup floor and SS hold TNS come from repair_ss: the floor is 5 ps
+# or the routed setup if that is lower.
+if {$step eq "repair_ss"} {
+    set setup_floor [expr {min(5.0, [worst max])}]
+} else {
+    set handle [open $limits_file]
+    lassign [read $handle] setup_floor ss_hold_tns
+    close $handle
 }
 
 # ============================================================================
@@ -123,6 +149,19 @@ proc twin {inst flavor} {
     }
     return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavor]
 }
+
+set swapped {}
+
+# Instance name of an endpoint pin, or "" at an output port
+proc pin_inst_name {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq ""} {
+        return ""
+    }
+    return [$inst getName]
+}
+set swaps   {}
+set tries   {}
 
 proc swap {inst master} {
     set old [$inst getMaster]
@@ -171,18 +210,181 @@ proc clock_chain {register} {
 }
 
 # ============================================================================
+# Clock insertion at SS
+# ============================================================================
+
+# The specification limits core_clk insertion at the registers to 600 ps
+# at SS, and route_07 read 605.7 ps (project clock check). In repair_ss the
+# latest register's own clock cells, nearest first, go to SLVT until every
+# register arrives by the target, a swap staying only if that register
+# arrives earlier, setup TNS does not grow, worst setup stays at or above
+# the lower of its level and 5 ps, and hold TNS does not grow. Only late
+# branches are sped up, so the register skew falls with the insertion.
+set insertion_target 585.0
+
+proc late_registers {target} {
+    set late {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $arrival <= $target} {
+            continue
+        }
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        lappend late [list $pin $arrival]
+    }
+    return [lsort -real -decreasing -index 1 $late]
+}
+
+proc try_clock_swap {inst pin} {
+    set master [twin $inst SL]
+    if {$master eq "" || $master eq "NULL"} {
+        return 0
+    }
+    set before    [get_property $pin arrival_max_rise]
+    set setup     [worst max]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set tns       [hold_tns]
+    set old       [swap $inst $master]
+    if {[get_property $pin arrival_max_rise] < $before - 0.05 && [worst max] >= min($setup, 5.0) \
+            && [sta::time_sta_ui [sta::total_negative_slack_cmd max]] >= $setup_tns - 0.05 && [hold_tns] >= $tns - 0.05} {
+        lappend ::swaps [format "  %-60s %s -> %s  (clock of %s %.1f -> %.1f ps)" [$inst getName] [$old getName] \
+            [$master getName] [get_full_name $pin] $before [get_property $pin arrival_max_rise]]
+        return 1
+    }
+    swap $inst $old
+    return 0
+}
+
+if {$step eq "repair_ss"} {
+    set exhausted {}
+    set late [late_registers $insertion_target]
+    lappend lines [format "registers after %.0f ps at SS: %d, latest %.1f ps" $insertion_target [llength $late] \
+        [expr {[llength $late] ? [lindex $late 0 1] : 0.0}]]
+    for {set round 1} {$round <= 200 && [llength $late]} {incr round} {
+        set pin ""
+        foreach entry $late {
+            if {[lsearch -exact $exhausted [get_full_name [lindex $entry 0]]] < 0} {
+                set pin [lindex $entry 0]
+                break
+            }
+        }
+        if {$pin eq ""} {
+            break
+        }
+        set swapped_one 0
+        foreach inst [clock_chain [sta::sta_to_db_inst [$pin instance]]] {
+            if {[try_clock_swap $inst $pin]} {
+                set swapped_one 1
+                break
+            }
+        }
+        if {!$swapped_one} {
+            lappend exhausted [get_full_name $pin]
+        }
+        set late [late_registers $insertion_target]
+    }
+    lappend lines [format "registers after %.0f ps at SS: %d, latest %.1f ps, %d with no swap left" $insertion_target \
+        [llength $late] [expr {[llength $late] ? [lindex $late 0 1] : 0.0}] [llength $exhausted]]
+    lappend lines [summary "after clock swaps"]
+}
+
+# ============================================================================
+# Setup at SS
+# ============================================================================
+
+# In repair_ss, each endpoint under the setup target tries its path's LVT
+# cells, the launching register included, as SLVT twins, in path order. A
+# swap stays only if the endpoint gains, the setup TNS does not grow and
+# SS hold stays at or above the lower of its level and the hold target.
+# Hold at FF and TT is repaired by the later steps, and check_ss judges SS
+# again. The floor of the later steps is then taken from the result.
+set setup_target 3.0
+
+proc endpoint_setup {pin} {
+    return [get_property $pin slack_max]
+}
+
+proc try_setup_swap {inst pin} {
+    set master [twin $inst SL]
+    if {$master eq "" || $master eq "NULL"} {
+        return 0
+    }
+    set before [endpoint_setup $pin]
+    set tns    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold   [worst min]
+    set old    [swap $inst $master]
+    set after_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    if {[endpoint_setup $pin] > $before + 0.05 && $after_tns >= $tns - 0.05 \
+            && [worst min] >= min($hold, $::hold_target)} {
+        lappend ::swaps [format "  %-60s %s -> %s  (setup %s %.1f -> %.1f ps)" [$inst getName] [$old getName] \
+            [$master getName] [get_full_name $pin] $before [endpoint_setup $pin]]
+        return 1
+    }
+    swap $inst $old
+    return 0
+}
+
+set hold_target 1.5
+if {$step eq "repair_ss"} {
+    for {set round 1} {$round <= 10} {incr round} {
+        # find_timing_paths takes its slack bound in the SDC's unit (ps).
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target \
+                -group_path_count 200 -endpoint_path_count 1] {
+            lappend endpoints [get_property $path_end endpoint]
+        }
+        if {![llength $endpoints]} {
+            break
+        }
+        set changed 0
+        foreach pin $endpoints {
+            if {[endpoint_setup $pin] >= $setup_target} {
+                continue
+            }
+            set path_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path_end eq ""} {
+                continue
+            }
+            set cells {}
+            set capture [pin_inst_name $pin]
+            foreach point [get_property $path_end points] {
+                set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                if {[$inst getName] ne $capture && [lsearch -exact $cells $inst] < 0} {
+                    lappend cells $inst
+                }
+            }
+            lappend ::tries [format "  setup endpoint %s at %.1f ps: %d path cells" [get_full_name $pin] \
+                [endpoint_setup $pin] [llength $cells]]
+            foreach inst $cells {
+                if {[endpoint_setup $pin] >= $setup_target} {
+                    break
+                }
+                incr changed [try_setup_swap $inst $pin]
+            }
+        }
+        lappend lines [summary "setup round $round"]
+        if {!$changed} {
+            break
+        }
+    }
+    set setup_floor [expr {min(5.0, [worst max])}]
+}
+
+# ============================================================================
 # Hold
 # ============================================================================
 
 # Each endpoint under the target tries, in turn: slower data-path cells,
 # an earlier capture clock (its own clock cells to SLVT, nearest first)
 # and a later launch clock (its own clock cells to LVT). A swap stays only
-# if the endpoint gains, setup stays above its floor in every scene and the
-# hold TNS of the session does not grow.
-set hold_target  1.5
-set setup_floor  [expr {min(5.0, [worst max])}]
-set swaps        {}
-set tries        {}
+# if the endpoint gains, setup at this corner stays above its floor and the
+# hold TNS at this corner does not grow. Setup at SS, which binds, is
+# judged again by the check step.
 
 proc endpoint_slack {pin} {
     return [get_property $pin slack_min]
@@ -197,6 +399,7 @@ proc try_swap {inst flavor pin} {
     set tns    [hold_tns]
     set old    [swap $inst $master]
     if {[endpoint_slack $pin] > $before + 0.05 && [worst max] >= $::setup_floor && [hold_tns] >= $tns - 0.05} {
+        lappend ::swapped [list [$inst getName] [$old getName] [$master getName]]
         lappend ::swaps [format "  %-60s %s -> %s  (%s %.1f -> %.1f ps)" [$inst getName] [$old getName] \
             [$master getName] [get_full_name $pin] $before [endpoint_slack $pin]]
         return 1
@@ -207,80 +410,84 @@ proc try_swap {inst flavor pin} {
     return 0
 }
 
-for {set round 1} {$round <= 5} {incr round} {
-    set endpoints {}
-    foreach scene $scenes {
-        foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max [sta::time_ui_sta $hold_target] \
+if {$step ne "check_ss"} {
+    for {set round 1} {$round <= 5} {incr round} {
+        # find_timing_paths takes its slack bound in the SDC's unit (ps).
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target \
                 -group_path_count 500 -endpoint_path_count 1] {
             set pin [get_property $path_end endpoint]
             if {[lsearch -exact $endpoints $pin] < 0} {
                 lappend endpoints $pin
             }
         }
-    }
-    if {![llength $endpoints]} {
-        break
-    }
-    set changed 0
-    foreach pin $endpoints {
-        if {[endpoint_slack $pin] >= $hold_target} {
-            continue
+        if {![llength $endpoints]} {
+            break
         }
-        # Paths are found again here, since a swap for an earlier endpoint
-        # leaves older path objects stale.
-        set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
-        if {$path_end eq ""} {
-            continue
-        }
-        set data    {}
-        set capture [[sta::sta_to_db_inst [$pin instance]] getName]
-        foreach point [get_property $path_end points] {
-            set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-            if {$inst eq "NULL" || $inst eq ""} {
+        set changed 0
+        foreach pin $endpoints {
+            if {[endpoint_slack $pin] >= $hold_target} {
                 continue
             }
-            if {[$inst getName] ne $capture && [lsearch -exact $data $inst] < 0} {
-                lappend data $inst
+            # Paths are found again here, since a swap for an earlier endpoint
+            # leaves older path objects stale.
+            set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path_end eq ""} {
+                continue
             }
-        }
-        set launch_chain  {}
-        if {[llength $data]} {
-            set launch_chain [clock_chain [lindex $data 0]]
-        }
-        set capture_chain [clock_chain [sta::sta_to_db_inst [$pin instance]]]
-        set common {}
-        foreach inst $launch_chain {
-            if {[lsearch -exact $capture_chain $inst] >= 0} {
-                lappend common $inst
+            set data    {}
+            set capture [pin_inst_name $pin]
+            foreach point [get_property $path_end points] {
+                set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                if {[$inst getName] ne $capture && [lsearch -exact $data $inst] < 0} {
+                    lappend data $inst
+                }
             }
-        }
-        set candidates {}
-        foreach inst $data {
-            lappend candidates $inst L
-        }
-        foreach inst $capture_chain {
-            if {[lsearch -exact $common $inst] < 0} {
-                lappend candidates $inst SL
+            set launch_chain  {}
+            if {[llength $data]} {
+                set launch_chain [clock_chain [lindex $data 0]]
             }
-        }
-        foreach inst $launch_chain {
-            if {[lsearch -exact $common $inst] < 0} {
+            set capture_chain {}
+            if {[pin_inst_name $pin] ne ""} {
+                set capture_chain [clock_chain [sta::sta_to_db_inst [$pin instance]]]
+            }
+            set common {}
+            foreach inst $launch_chain {
+                if {[lsearch -exact $capture_chain $inst] >= 0} {
+                    lappend common $inst
+                }
+            }
+            set candidates {}
+            foreach inst $data {
                 lappend candidates $inst L
             }
-        }
-        lappend ::tries [format "  endpoint %s at %.1f ps: %d data cells, %d capture and %d launch clock cells, %d common" \
-            [get_full_name $pin] [endpoint_slack $pin] [llength $data] [llength $capture_chain] [llength $launch_chain] \
-            [llength $common]]
-        foreach {inst flavor} $candidates {
-            if {[endpoint_slack $pin] >= $hold_target} {
-                break
+            foreach inst $capture_chain {
+                if {[lsearch -exact $common $inst] < 0} {
+                    lappend candidates $inst SL
+                }
             }
-            incr changed [try_swap $inst $flavor $pin]
+            foreach inst $launch_chain {
+                if {[lsearch -exact $common $inst] < 0} {
+                    lappend candidates $inst L
+                }
+            }
+            lappend ::tries [format "  endpoint %s at %.1f ps: %d data cells, %d capture and %d launch clock cells, %d common" \
+                [get_full_name $pin] [endpoint_slack $pin] [llength $data] [llength $capture_chain] [llength $launch_chain] \
+                [llength $common]]
+            foreach {inst flavor} $candidates {
+                if {[endpoint_slack $pin] >= $hold_target} {
+                    break
+                }
+                incr changed [try_swap $inst $flavor $pin]
+            }
         }
-    }
-    lappend lines [summary "hold round $round"]
-    if {!$changed} {
-        break
+        lappend lines [summary "hold round $round"]
+        if {!$changed} {
+            break
+        }
     }
 }
 
@@ -289,7 +496,9 @@ for {set round 1} {$round <= 5} {incr round} {
 # ============================================================================
 
 # Drivers of nets whose loads break the slew limit go to SLVT, kept only
-# if the net's worst slew falls and hold stays at its level.
+# if that clears the limit and hold stays at its level. The slew pass runs
+# in each repair step at its own corner: route_07's slew misses were at FF
+# only (scan enable pins of used-mask rows, 321.3 ps against 320).
 proc net_slew {net} {
     set worst 0.0
     foreach load [get_pins -of_objects $net -filter "direction==input"] {
@@ -298,46 +507,107 @@ proc net_slew {net} {
     return $worst
 }
 
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-set slew_limit 320.0
 set slew_nets {}
-foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
-    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-    if {[lsearch -exact $slew_nets $net] < 0} {
-        lappend slew_nets $net
+if {$step in {repair_ss repair_ff repair_tt}} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set slew_report [utl::teeStringEnd]
+    set slew_limit 320.0
+    foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        if {[lsearch -exact $slew_nets $net] < 0} {
+            lappend slew_nets $net
+        }
     }
+    foreach net $slew_nets {
+        # The driver comes from the timing graph: the database's findITerm
+        # does not take the escaped names of the used-mask rows.
+        set driver_pin [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+        if {$driver_pin eq ""} {
+            lappend swaps "  $net: driven by a port"
+            continue
+        }
+        set driver [sta::sta_to_db_inst [$driver_pin instance]]
+        if {$driver eq "NULL" || $driver eq ""} {
+            lappend swaps "  $net: driven by a port"
+            continue
+        }
+        set master [twin $driver SL]
+        if {$master eq "" || $master eq "NULL"} {
+            lappend swaps "  $net: driver [[$driver getMaster] getName] has no faster twin"
+            continue
+        }
+        set before [net_slew [get_nets $net]]
+        set hold   [worst min]
+        set old    [swap $driver $master]
+        set after  [net_slew [get_nets $net]]
+        if {$after <= $slew_limit && [worst min] >= min($hold, $hold_target)} {
+            lappend swaps [format "  %-60s %s -> %s  (slew of %s %.1f -> %.1f ps)" [$driver getName] [$old getName] \
+                [$master getName] $net $before $after]
+        } else {
+            swap $driver $old
+            lappend swaps [format "  %s: SLVT driver gives %.1f ps against %.1f ps, not kept" $net $after $slew_limit]
+        }
+    }
+    lappend lines "nets over the slew limit before the swaps: [llength $slew_nets]" [summary "after slew swaps"]
 }
-foreach net $slew_nets {
-    set driver [iterm_driver [$block findITerm [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter "direction==input"] 0]]]]
-    if {$driver eq ""} {
-        continue
-    }
-    set master [twin $driver SL]
-    if {$master eq "" || $master eq "NULL"} {
-        lappend swaps "  $net: driver [[$driver getMaster] getName] has no faster twin"
-        continue
-    }
-    set before [net_slew [get_nets $net]]
-    set hold   [worst min]
-    set old    [swap $driver $master]
-    set after  [net_slew [get_nets $net]]
-    if {$after <= $slew_limit && [worst min] >= min($hold, $hold_target)} {
-        lappend swaps [format "  %-60s %s -> %s  (slew of %s %.1f -> %.1f ps)" [$driver getName] [$old getName] \
-            [$master getName] $net $before $after]
-    } else {
-        swap $driver $old
-        lappend swaps [format "  %s: SLVT driver gives %.1f ps against %.1f ps, not kept" $net $after $slew_limit]
-    }
-}
-lappend lines "nets over the slew limit before the swaps: [llength $slew_nets]"
-lappend lines [summary "after slew swaps"] {*}[scene_lines]
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.txt
-lappend lines "swaps kept: [llength $swaps]" {*}$swaps "endpoints and swaps tried and undone:" {*}[lrange $tries 0 39]
+# ============================================================================
+# Check at SS
+# ============================================================================
+
+# The FF and TT swaps were judged at their own corners. Here SS setup must
+# stay at the floor and SS hold TNS where repair_ss left it; the FF and TT
+# swaps are undone, last first, until both hold.
+set undone {}
+if {$step eq "check_ss"} {
+    set made {}
+    foreach list_corner {ff tt} {
+        set handle [open $build/eco_swaps_$list_corner.txt]
+        foreach line [split [string trim [read $handle]] \n] {
+            if {[llength $line] == 3} {
+                lappend made $line
+            }
+        }
+        close $handle
+    }
+    foreach entry [lreverse $made] {
+        if {[worst max] >= $setup_floor && [hold_tns] >= $ss_hold_tns - 0.05} {
+            break
+        }
+        lassign $entry inst_name old_master new_master
+        set inst [$block findInst $inst_name]
+        swap $inst [[ord::get_db] findMaster $old_master]
+        lappend undone [format "  undone %-54s %s -> %s  (setup %.1f ps, hold TNS %.1f ps)" $inst_name \
+            $new_master $old_master [worst max] [hold_tns]]
+    }
+    lappend lines [summary "after [llength $undone] undone of [llength $made]"]
+    if {[worst max] < $setup_floor} {
+        lappend lines [format "SS setup %.1f ps stays under the floor of %.1f ps" [worst max] $setup_floor]
+    }
+}
+
+# ============================================================================
+# Outputs
+# ============================================================================
+
+if {$step eq "repair_ss"} {
+    set handle [open $limits_file w]
+    puts $handle [list $setup_floor [hold_tns]]
+    close $handle
+}
+if {$step in {repair_ff repair_tt}} {
+    set handle [open $build/eco_swaps_[string tolower $corner].txt w]
+    foreach entry $swapped {
+        puts $handle $entry
+    }
+    close $handle
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_${step}_electrical.txt
+lappend lines "swaps kept: [llength $swaps]" {*}$swaps {*}$undone "endpoints and swaps tried and undone:" {*}[lrange $tries 0 39]
 puts [join $lines \n]
 
-write_db $build/5_eco.odb
+write_db $output
 
 write_record $lines

@@ -32,7 +32,11 @@ repair, whose route did not end. cts_06's hold repair at global route was
 stopped before it converged: its WNS and TNS are after setup repair, and
 its hold before repair. eco_03 gives the flow's figures after its repair
 and before its route, route_06 those of its global route, and eco_04 the
-flow's function figures after its swaps (hold +2.5 ps at SS).
+flow's function figures after its swaps (hold +2.5 ps at SS), and eco_05
+the stage's figures with one session a corner (hold at FF). route_07 and
+eco_06 give the finish stage's figures after their eco stages, signoff_06's
+DRC the judged markers of its failing rules (55,866, from
+rewritten wires), and signoff_07 the command's figures.
 SRAM paths rest on the macros' typical-only view (estimates). Area is the
 placed standard-cell area, and the macros add 7,629 um2. Util is the
 standard-cell and macro area over the core.
@@ -73,6 +77,11 @@ eco_03      ECO        +14.5         0.0          +3.5 (FF)   n/a   stopped   n/
 route_06    det. rte   +1.2 (grt)    0.0 (grt)    +9.7 (FF)   0     stopped   n/a   n/a
 eco_04      ECO        +14.5         0.0          0.0 (FF)    n/a   no route  n/a   n/a
 signoff_05  sign-off   +14.5         0.0          -2.5 (FF)   n/a   not run   n/a   n/a
+eco_05      ECO        +14.5         0.0          +1.6 (FF)   n/a   no route  n/a   n/a
+route_07    det. rte   +12.4         0.0          +1.7 (FF)   0     0         56.2  n/a
+signoff_06  sign-off   stopped       stopped      stopped     n/a   55,866    n/a   n/a
+eco_06      ECO        +12.4         0.0          +1.7 (FF)   n/a   no route  n/a   n/a
+signoff_07  sign-off   +12.4         0.0          +1.7 (FF)   n/a   0         56.2  26,807
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -191,4 +200,19 @@ power_01    power of route_05 at SS, TT and FF by unit with the sign-off
             workload (power_01.rst); not an implementation run
 netlist_01  the cells of route_05 that drive no load, by origin
             (netlist_01.rst); not an implementation run
+route_07    the C1 layout's detailed route (0 violations, 2 h, router peak
+            47.8 GB) and its first eco stage (setup -6.4 to +12.4 ps at
+            SS); timing after the eco stage (route_07.rst)
+signoff_06  whole sign-off on route_07, stopped after its DRC failed: the
+            eco extraction had rewritten the routed wires (signoff_06.rst)
+eco_06      eco stage again on route_07's untouched route, with the
+            extraction apart and a clock pass (insertion 605.7 to 592.5 ps)
+            (eco_06.rst)
+signoff_07  whole sign-off on eco_06's layout: timing met in both modes at
+            every corner, DRC, LVS and routing pass; port skew and 5 slew
+            pins at FF fail (signoff_07.rst)
+eco_05      eco stage with one session a corner on route_05's database:
+            the FF view now equals sign-off's (-2.47 ps), the hold target
+            is applied, FF hold -2.5 to +1.6 ps with 13 clock swaps, SS
+            setup unchanged; shift FF reads +1.9 ps (eco_05.rst)
 ==========  =================================================================

@@ -314,28 +314,29 @@ check again with its own points.
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
 The specification allows SLVT on at most 35% of the cells. In run
-signoff_04 the share was 23.1% (45,740 of 198,052 cells).
+signoff_07 the share was 22.6% (45,158 of 200,236 cells).
 
 10 Known Misses
 ===============
 
 The block is handed off with the open items below, taken from the sign-off
-configuration's pending list (``signoff/pending``) after run signoff_04 on
-route_05's layout. Each stands with its figure until a layout closes it.
-Routing, DRC, LVS, clock slew and port skew passed in that run.
+configuration's pending list (``signoff/pending``) after run signoff_07 on
+the C1 layout (route_07 with the eco stage of eco_06). Each stands with its
+figure until a layout closes it. Timing in both modes at every corner,
+routing, DRC, LVS and clock slew passed in that run.
 
 ============  =================================================================
 Item          Figure and effect on integration
 ============  =================================================================
-slack         Hold misses at one endpoint a corner, by up to 4.5 ps at SS
-              (slope_x[12] into the hit list's address_q[0] scan input) and
-              2.5 ps at FF (scan_in[14] into a used-mask row), in both modes.
-electrical    37 to 40 loads of one hit-list net over the 0.32 ns slew limit,
-              worst 0.383 ns at FF. Internal to the block.
-clock_skew    core_clk register spread 151.6 ps at SS against the project's
-              89 ps; insertion 596.9 ps meets its 600 ps. The chip's tree
+clocks        Port skew of core_clk at SS in function 61.8 ps against the
+              44.45 ps window, 6 of 94 port registers over; the seed
+              buffer's slope_x registers arrive early (441.3 ps against the
+              mean of 503.1 ps). The port budgets count from the mean, so
+              the chip's budgets at these registers' ports must allow up
+              to 17 ps more than the window gives.
+electrical    5 scan enable pins of used-mask rows over the 0.32 ns slew
+              limit at FF, worst 0.3213 ns. Internal to the block.
+clock_skew    core_clk register spread 135.8 ps at SS against the project's
+              89 ps; insertion 592.5 ps meets its 600 ps. The chip's tree
               takes them from the Liberty models as they are.
 ============  =================================================================
-
-The layout of route_05 precedes the seeder change of design review C1,
-which is in the RTL but not yet routed.

@@ -16,7 +16,7 @@ gives the failing case, its severity, the fix that the specification now
 carries, the bench run or flow run that covers it, and its state. Bench
 runs are named by their plusargs (Testbench, section 2), and flow runs by
 their records in ``runs/``. Rows R1 to R11 come from the first review, C1 to
-C6 from the second, and D1 to D12 from the implementation runs.
+C6 from the second, and D1 to D14 from the implementation runs.
 
 A bench row is closed when its run passes. Every bench run named below
 passed in one ``make bench`` on commit bf517bc (Testbench, section 3). A
@@ -309,5 +309,30 @@ that carries the fix.
      - The eco stage in ``make gds`` now swaps cells between their LVT and
        SLVT twins, which needs no route (eco_04). The buffer ECO stays as
        ``make eco-route``.
-     - runs eco_02, eco_03 and eco_04
-     - open, no sign-off run on a swapped layout
+     - runs eco_02, eco_03, eco_04, eco_06 and signoff_07
+     - closed for ``make gds``: signoff_07 passed DRC, LVS and routing on
+       a swapped layout; ``make eco-route`` still cannot end
+   * - D13
+     - The eco stage's first session extracted the routed database and
+       then wrote it; the extraction rewrites the routed wires, and the
+       GDS streamed from them failed DRC (53,332 V1 enclosure markers,
+       23 wires missing).
+     - serious
+     - The extraction runs in a session of its own that writes no
+       database; the DEF of the stage's output has the route's 3,494,569
+       wire segments again (eco_06).
+     - runs signoff_06 and eco_06, and sign-off drc in signoff_07
+     - closed (signoff_07: DRC, LVS and routing pass)
+   * - D14
+     - With SS, TT and FF in one session the flow's port delays counted
+       from a register clock pin chosen over all three corners, and the
+       FF view missed an input path that sign-off read at -2.5 ps; the
+       hold target was passed in seconds where ps were expected, so only
+       negative endpoints were repaired.
+     - major
+     - The eco stage loads one corner a session and reads parasitics
+       before constraints, as sign-off does; the FF session then read
+       the path at -2.47 ps, and the target is passed in ps (eco_05).
+     - runs eco_05 and eco_06, and sign-off slack in signoff_07
+     - closed (signoff_07: hold and setup met in both modes at every
+       corner)

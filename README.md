@@ -12,64 +12,49 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of run route_05, 309.4 x 206.3 um, signal metals M2 (blue),
-M3 (green), M4 (red), M5 (orange), M6 (purple) and M7 (light blue, with
-the power grid's M7 straps); the open boxes are the four hit-list and two
-geometry macros. The picture is generated from the GDS that signoff_04
-read, by flow/route_picture.py (`make picture`).
+Routed layout of run route_07 with the eco stage of eco_06 (C1 RTL),
+309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
+(orange), M6 (purple) and M7 (light blue, with the power grid's M7
+straps); the open boxes are the four hit-list and two geometry macros.
+The picture is generated from the GDS that signoff_07 read, by
+flow/route_picture.py (`make picture`).
 
 ## Status
 
-The block is **not signed off**. The last whole `signoff run` (signoff_04)
-was made on the routed layout of run route_05, which the flow of commit
-`aa983a2` built, with the configuration of commit `1edbfe0`. Its verdict
-was SIGNOFF FAIL: routing, DRC, LVS and clocks failed only because their
-pending rows had nothing left under them (the rows are now removed), and
-electrical failed at the 37 to 40 loads of one hit-list net, 0.359 ns
-against the 0.32 ns slew limit at SS, which had no pending row then and
-has one now. Every other check passed: bench, coverage, mutants, gate-level
-runs, equivalence, RTL comparison, crossings, placement, grid, IR drop,
-power, parasitics, SDC, exceptions, routing (0 violations, no open or
-short), DRC (no judged marker), LVS (no short or open), clock slew and
-port skew. Setup is met in both modes at every corner (+14.5 ps at SS in
-function). Hold misses at one endpoint a corner, by up to 4.5 ps at SS
-(slope_x[12] into the hit list's address_q[0] scan input) and 2.5 ps at FF
-(scan_in[14] into a used-mask row's scan input). The reset synchronizers'
-shift hold, which missed by 30.2 ps before, now passes. The project's clock
-check finds core_clk insertion at 596.9 ps, inside its 600 ps limit, and
-the register skew at 151.6 ps against 89 ps.
+The block is **not signed off**. The last whole `signoff run` (signoff_07)
+was made on the layout of the C1 RTL: route_07's detailed route with the
+eco stage of eco_06, built by the flow of commit `04a26c1`, judged from a
+checkout of commit `7177f63`. Its verdict was SIGNOFF FAIL with 26 checks
+passed. Timing is met in both modes at every corner (setup +12.4 ps and
+hold +3.8 ps at SS, hold +1.7 ps at FF), so the slack check failed only
+because its pending row had nothing left under it (the row is now
+removed). DRC, LVS and routing pass, as do bench, coverage, mutants,
+gate-level runs, equivalence, RTL comparison, crossings, placement, grid,
+IR drop, power and parasitics. Two misses remain in the command's
+checks: the port skew of core_clk at SS, 61.8 ps against 44.45 ps at 6 of
+94 port registers (the seed buffer's slope_x registers arrive early on
+this tree), and the slew of 5 scan enable pins of used-mask rows at FF,
+0.3213 ns against 0.32 ns. The project's clock check reads core_clk
+insertion at 592.5 ps, inside its 600 ps limit, and the register skew at
+135.8 ps against 89 ps. Each miss stands in signoff/pending with its
+figure, cause and attempts.
 
-Since that layout, the seeder's mark has been made to cross one missed
-layer (design review C1, run place_08): a straight track with a one-layer
-gap now forms one seed, where it formed two. The change is in the RTL
-after the freeze, placed on the frozen core at 53.37% start utilization.
-It covers a track whose hit before the gap lies in the first four slots
-of its layer; comparing all 32 slots did not fit the frozen core, so the
-rest stays open. Its tree and global route (route_06, flow of commit
-`7ec0401`) ended without overflow, with setup +1.2 ps and hold +16.7 ps
-at SS and +9.7 ps at FF on global-route parasitics. Its detailed route
-has not been made: the trial route of route_06 measured the router's
-memory at 10 threads (45.0 GB in the first iteration, as at 14) and was
-stopped. The C1 layout is therefore neither routed nor signed off.
-
-The eco stage of `make gds` now repairs hold and slew by swapping cells
-between their LVT and SLVT twins, which share their layout, so no wire
-changes (run eco_04). On route_05 it took the SS hold miss from -4.5 to
-+2.5 ps in the flow's view with two hit-list clock buffers, and left the
-FF input path (0.0 ps in the flow, -2.5 ps in sign-off), a shift-mode
-endpoint at -7.5 ps in the flow's shift view, and the slew net, which an
-SLVT driver does not mend. A sign-off run of slack and electrical only on
-the swapped layout (signoff_05) read hold met at SS (+2.4 ps) and left
-that input path at -0.3 ps at TT and -2.5 ps at FF in both modes. The
-buffer ECO with its own route is kept as `make eco-route`: its router's
-first iteration covers the whole die whatever the guides and rose past
-46 GB (eco_03). The assertions of the RTL are now off while the core
-reset pin is low, so that runs from random and all-ones flop values pass
-(`make bench-random-start`, 144 runs, in CI). The 1,336 cells that drive
-no load come from hierarchical synthesis, the scan-out placeholders, an
-unused bit 12 of the lane offsets and merged stall copies (netlist_01);
-none is a fault, but the four region stall registers of the plan were
-merged into one by synthesis, which is listed as a deviation.
+The C1 change of the design review (a straight track with one missed
+layer forms one seed) is in this layout; it covers a track whose hit
+before the gap lies in the first four slots of its layer, and comparing
+all 32 slots did not fit the frozen core, so the rest stays open. Its
+detailed route took 2 hours with zero violations left (route_07). The
+eco stage of `make gds` then took setup at SS from -6.4 to +12.4 ps and
+hold from -5.9 to +3.8 ps at SS and from -3.3 to +1.7 ps at FF by swaps
+between LVT and SLVT twins, which change no wire, and brought the
+latest register's clock from 605.7 to 592.5 ps (eco_06). Its first
+version wrote its database after extracting it, which rewrote the routed
+wires, and that GDS failed DRC (signoff_06); the extraction now runs in
+a session of its own. The buffer ECO with its own route is kept as
+`make eco-route`: its router's first iteration covers the whole die
+whatever the guides and rose past 46 GB (eco_03). The 1,336 cells that
+drive no load (netlist_01) and the four region stall registers that
+synthesis merged into one stay listed as deviations.
 
 The tree stage's redesign stays open. The trial tree of cts_06 puts every
 register three cells below its group root (a clock gate, a gate clone or
@@ -87,70 +72,66 @@ signoff_04).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +14.5 ps, TNS 0 (func); TT +67.2 ps, FF +94.8 ps | signoff_04 | met |
-| core_clk hold at SS and FF | -4.5 ps at SS, -0.3 ps at TT, -2.5 ps at FF, 1 endpoint each; after the eco stage's swaps +2.4 ps at SS, -0.3 ps at TT, -2.5 ps at FF (scan_in[14] input path) | signoff_04, signoff_05 (slack and electrical only) | open |
-| fab_clk 2.5 ns setup at SS | no failing endpoint | signoff_04 | met |
-| Uncertainty 27/8 ps core, 75/8 ps fab | both SDCs pass the sdc check | signoff_04 | met |
-| Modes func and scan shift (100 MHz) | shift setup +417.7 ps at SS; shift hold as in function (the reset synchronizers pass) | signoff_04 | open |
-| hit_* 400 ps in and out | no failing endpoint | signoff_04 | met |
-| res_* 578 ps in and out | no failing endpoint; port skew 41.6 ps against 44.45 ps | signoff_04 | met |
-| ahb_* 1.25 ns in and out | no failing endpoint | signoff_04 | met |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | signoff_04 | met |
-| Starting utilization 53% | 53.25% at the start, 55.8% final (project check) | signoff_04 | met |
-| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations, 0 opens, 0 shorts; DRC and LVS clean | signoff_04 | met |
-| Static IR drop within 3% per rail | 1.43% on VDD, 1.75% on VSS | signoff_04 | met |
-| SLVT at most 35% of cells | 23.1% (45,740 of 198,052 cells, project check) | signoff_04 | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 180,569 synthesized | signoff_04 | met |
-| Worst-case event every 1,100 cycles | 1,026 cycles | signoff_04 bench | met |
-| Extender stall share under 4% | 2.53% | signoff_04 bench | met |
-| Slew 0.32 ns | 37 to 40 pins over, worst 0.383 ns at FF, all on one hit-list net | signoff_04 | open |
-| Clock slew 60 ps at TT | 35.9 ps | signoff_04 | met |
-| Clock skew and insertion (project limits 89 and 600 ps at SS) | 151.6 ps and 596.9 ps (project check on the extracted layout) | signoff_04 | open |
-| Scan chains shift through | 16 chains, 24,304 flops on the final netlist (project check) | signoff_04 | met |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +12.4 ps, TNS 0 (func); TT +64.7 ps, FF +94.5 ps | signoff_07 | met |
+| core_clk hold at SS and FF | +3.8 ps at SS, +1.9 ps at TT, +1.7 ps at FF, both modes | signoff_07 | met |
+| fab_clk 2.5 ns setup at SS | no failing endpoint | signoff_07 | met |
+| Uncertainty 27/8 ps core, 75/8 ps fab | both SDCs pass the sdc check | signoff_07 | met |
+| Modes func and scan shift (100 MHz) | shift setup +433.1 ps at SS; shift hold +3.8/+1.9/+1.7 ps at SS/TT/FF | signoff_07 | met |
+| hit_* 400 ps in and out | no failing endpoint | signoff_07 | met |
+| res_* 578 ps in and out | no failing endpoint; port skew of core_clk 61.8 ps against 44.45 ps (6 of 94 port registers) | signoff_07 | open |
+| ahb_* 1.25 ns in and out | no failing endpoint | signoff_07 | met |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | signoff_07 | met |
+| Starting utilization 53% | 53.37% at the start, 56.2% final (project check) | signoff_07 | met |
+| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations, no open or short; DRC and LVS pass | signoff_07 | met |
+| Static IR drop within 3% per rail | passes (ir check) | signoff_07 | met |
+| SLVT at most 35% of cells | 22.6% (45,158 of 200,236 cells, project check) | signoff_07 | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized | signoff_07 | met |
+| Worst-case event every 1,100 cycles | 1,026 cycles | signoff_07 bench | met |
+| Extender stall share under 4% | 2.53% | signoff_07 bench | met |
+| Slew 0.32 ns | 5 pins over at FF, worst 0.3213 ns, one scan enable net | signoff_07 | open |
+| Clock slew 60 ps at TT | passes (clocks check) | signoff_07 | met |
+| Clock skew and insertion (project limits 89 and 600 ps at SS) | 135.8 ps and 592.5 ps (project check on the extracted layout) | signoff_07 | skew open, insertion met |
+| Scan chains shift through | 16 chains, 24,478 flops on the final netlist (project check) | signoff_07 | met |
 
-Closed: the specification, the reference model, the RTL of every unit, the
-testbench with the reset and port tests, coverage, mutants, the four-state
-reset check, the constraints by mode, the flow to GDS with a clean route,
-the whole sign-off run on it with routing, DRC, LVS, IR drop, clock slew
-and port skew passing, the scan shift, SLVT share, utilization, and the
-hand-off views with their checks. Open: hold at one endpoint a corner, the
-slew of one hit-list net, the register skew of core_clk, the route of the
-buffer ECO, the route and sign-off of the C1 change and its slot limit,
-the router's memory (45 to 47 GB, with swap, against the aim of 40 GB),
-the merged stall registers, and the release run (`make signoff`
-from a clean checkout), which has not been made. Each timing miss stands
-in signoff/pending with its figure, cause and attempts.
+Closed: the specification, the reference model, the RTL of every unit with
+the C1 change, the testbench with the reset and port tests, coverage,
+mutants, the four-state reset check, the constraints by mode, the flow to
+GDS with a clean route and an eco stage, and the whole sign-off run on it
+with timing in both modes at every corner, routing, DRC, LVS, IR drop and
+clock slew passing, the scan shift, SLVT share, utilization, clock
+insertion, and the hand-off views with their checks. Open: the port skew
+of core_clk, the slew of one scan enable net at FF, the register skew of
+core_clk, the route of the buffer ECO, C1's slot limit, the router's
+memory (47.8 GB with swap, against the aim of 40 GB), the merged stall
+registers, and the release run (`make signoff` from a clean checkout),
+which has not been made.
 
 ### Power
 
-The command judges power at TT on the workload: 67.9 mW, of which 35.0 mW
-is the macros (their Liberty's 19.0 mW and the specification's assumed
-16.0 mW at full read rate) and 15.1 mW the clock network (signoff_04). The
-project's own analysis (`make power-corners`, runs/power_01.rst) read the
-same layout of route_05 and the same workload activity at SS, TT and FF.
-Its TT table is within 0.03 mW of the command's. The macros have a typical
-view only, so their Liberty power is the same at every corner and is an
-estimate. The table gives mW by unit.
+The command judges power at TT on the workload: 68.33 mW (signoff_07),
+with the macros at their Liberty's 18.93 mW and the specification's
+assumed 16.0 mW at full read rate. The project's own analysis (`make
+power-corners`) read the same layout and workload activity at SS, TT and
+FF; its TT table is within 0.03 mW of the command's. The macros have a
+typical view only, so their Liberty power is the same at every corner and
+is an estimate. The table gives mW by unit (signoff_07).
 
 | Unit | SS | TT | FF |
 |---|---|---|---|
 | SRAM macros (Liberty only) | 18.93 | 18.93 | 18.93 |
-| clock tree | 11.40 | 13.73 | 18.62 |
-| front (ingest, isolation, staging, seeder) | 9.07 | 9.15 | 11.77 |
-| extender | 6.72 | 6.19 | 7.85 |
-| fitter | 2.20 | 1.31 | 1.60 |
-| hit-list read and registers | 1.06 | 1.18 | 1.52 |
-| top level, stall, resets and repair buffers | 1.00 | 1.04 | 1.39 |
-| configuration and counters | 0.46 | 0.31 | 0.40 |
+| clock tree | 11.68 | 13.98 | 18.96 |
+| front (ingest, isolation, staging, seeder) | 9.10 | 9.23 | 11.87 |
+| extender | 6.74 | 6.21 | 7.88 |
+| fitter | 2.19 | 1.29 | 1.57 |
+| top level, stall, resets and repair buffers | 1.12 | 1.19 | 1.59 |
+| hit-list read and registers | 1.06 | 1.18 | 1.51 |
+| configuration and counters | 0.42 | 0.25 | 0.31 |
 | AHB slave | 0.04 | 0.05 | 0.06 |
-| total of the instance table | 50.89 | 51.89 | 62.13 |
-| with the assumed macro power (16 mW) | 66.89 | 67.89 | 78.13 |
-| macro share | 52.2% | 51.5% | 44.7% |
+| total of the instance table | 51.28 | 52.30 | 62.69 |
+| with the assumed macro power (16 mW) | 67.28 | 68.30 | 78.69 |
+| macro share | 51.9% | 51.1% | 44.4% |
 
-Leakage is 6.37 mW at SS, 1.56 mW at TT and 1.26 mW at FF. The 3,540
-drivers without parasitics that first failed the analysis all drive nets
-without a load, and the analysis now counts only loaded ones (TT rerun
-passed; runs/power_01.rst).
+Leakage is 6.42 mW at SS, 1.57 mW at TT and 1.26 mW at FF.
 
 ## Size and HIT_SLOTS
 
@@ -198,7 +179,8 @@ checks read only the legal placement, the chains and the constraints; the
 place stage then takes 6 minutes instead of 48. `build/` is a scratch
 folder. From a clean clone with an empty home folder, `.ci/run` took 17
 minutes 58 seconds at commit e4241a9, which runs the 144 random-start
-runs as well (15 minutes 52 seconds at b54d2c2).
+runs as well (15 minutes 52 seconds at b54d2c2), and passed in 28 minutes
+35 seconds at 7177f63 at the lowest priority beside a sign-off run.
 
 Other targets:
 
@@ -217,11 +199,12 @@ Set `THREADS` for the flow stages. The route stage runs with
 starts at 0, so 1 runs two iterations). It loads jemalloc (Debian's `libjemalloc2`) and fails
 without it. The router's memory follows the batch of worker regions that it builds
 at once, not its thread count: its first iteration peaked at 46.7 GB at
-14 threads (route_05) and 45.0 GB at 10 (route_06), with swap beside
-this machine's 47 GB, and 10 threads took 36 min 48 s for it against
-40 min 57 s at 14. `make gds` from the global route took 2 hours 53
-minutes in route_05, and the whole sign-off run 1 hour 7 minutes in
-signoff_04. A route under 40 GB has not been found.
+14 threads (route_05) and 45.0 GB at 10 (route_06), and the router gave
+a peak of 47.8 GB in route_07 (14 threads, 2 h 0 min to zero violations;
+the stage 2 h 6 min 50 s with 48.96 GB largest resident size by
+`/usr/bin/time`), with swap beside this machine's 47 GB. The eco, finish
+and gds stages took 16 min 55 s in route_07, and the whole sign-off run
+50 minutes at 12 cores in signoff_07. A route under 40 GB has not been found.
 
 The grt stage runs two sessions. The first (flow/shift_hold.tcl) reads
 the shift SDC on the tree's database: it puts buffers before the D pins of
@@ -233,14 +216,25 @@ The second (flow/global_route.tcl) routes globally and repairs slew, load,
 setup and hold with the functional SDC.
 
 The eco stage of `make gds` (flow/eco_swap.tcl) swaps cells between their
-LVT and SLVT twins on the routed database, which changes no wire. Its
-functional session extracts the layout, reads it at SS, TT and FF, and
-for each hold endpoint under 1.5 ps tries slower data-path cells, an
-earlier capture clock and a later launch clock, keeping a swap only where
-the endpoint gains, setup stays above 5 ps and the hold TNS does not grow.
-Drivers of nets over the slew limit go to SLVT where that clears the
-limit. A shift session reports both checks on the result. The finish
-stage reads its database (run eco_04).
+LVT and SLVT twins on the routed database, which changes no wire. Each of
+its sessions loads one corner and reads the parasitics before the
+constraints, as the sign-off does, since the port delays count from a
+register clock pin chosen at the loaded corner (with three corners in one
+session the FF view missed the sign-off's -2.5 ps input path; eco_05). A
+first session only extracts and writes no database, because the
+extraction rewrites the routed wires and such a database streamed a GDS
+that failed DRC (signoff_06). At SS the stage then speeds the latest
+registers' own clock cells until they arrive by 585 ps (the
+specification's insertion limit is 600 ps), repairs setup under 3 ps with
+SLVT path cells, and repairs hold; FF and TT repair their own hold. For
+each hold endpoint under 1.5 ps it tries slower data-path cells, an
+earlier capture clock and a later launch clock. Every swap stays only
+where its endpoint gains and the session's setup and hold do not get
+worse. Drivers of nets over the slew limit go to SLVT at each corner
+where that clears the limit. A last SS session judges setup and hold
+again and undoes FF and TT swaps, last first, until both stand where the
+SS repair left them. Report sessions of both modes at each corner follow.
+The finish stage reads its database (route_07, eco_06).
 
 `make eco-route` is the older trial of a repair with new cells
 (flow/eco.tcl), kept out of `make gds`. A first session with the shift SDC

@@ -75,10 +75,16 @@ place: scan
 # trunk (cts_06), which is off by default.
 CLOCK_GROUPS ?= 0
 
+# PORT_REGISTERS=1 puts buffers on the clock of the port registers that
+# arrive more than 20 ps before the mean (flow/port_registers.tcl), a
+# trial for the port skew of signoff_07 that is off by default.
+PORT_REGISTERS ?= 0
+
 cts: place
 	@printf 'clock groups %s\n' $(CLOCK_GROUPS) > $(BUILD)/cts.settings
-	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash $(BUILD)/cts.settings flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/cts_groups.tcl flow/cts_balance.tcl constraints/mtr_func.sdc,\
-	    MTR_CLOCK_GROUPS=$(CLOCK_GROUPS) $(OPENROAD) flow/cts.tcl)
+	@if [ "$(PORT_REGISTERS)" = 1 ]; then printf 'port registers 1\n' >> $(BUILD)/cts.settings; fi
+	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash $(BUILD)/cts.settings flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/cts_groups.tcl flow/cts_balance.tcl flow/port_registers.tcl constraints/mtr_func.sdc,\
+	    MTR_CLOCK_GROUPS=$(CLOCK_GROUPS) MTR_PORT_REGISTERS=$(PORT_REGISTERS) $(OPENROAD) flow/cts.tcl)
 
 # The shift session buffers the reset synchronizers' D pins, whose hold
 # check exists in shift only, before the global route.
@@ -113,10 +119,15 @@ route: grt
 # side by side (flow/eco_swap.tcl says why).
 ECO_REPORTS := func:TT func:FF shift:SS shift:TT shift:FF
 
+# SLEW_WIDE=1 lets the slew pass try the driver of the driver's input and
+# the loads over the limit as well, a trial that is off by default.
+SLEW_WIDE ?= 0
+
 eco: route
-	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/route.hash flow/setup.tcl flow/scenes.tcl flow/eco_swap.tcl constraints/mtr_func.sdc constraints/mtr_shift.sdc,\
+	@printf 'slew wide %s\n' $(SLEW_WIDE) > $(BUILD)/eco.settings
+	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/route.hash $(BUILD)/eco.settings flow/setup.tcl flow/scenes.tcl flow/eco_swap.tcl constraints/mtr_func.sdc constraints/mtr_shift.sdc,\
 	    for step in extract repair_ss repair_ff repair_tt check_ss; do \
-	        MTR_ECO_STEP=$$step $(OPENROAD) flow/eco_swap.tcl > $(BUILD)/logs/eco_$$step.log 2>&1 \
+	        MTR_ECO_STEP=$$step MTR_SLEW_WIDE=$(SLEW_WIDE) $(OPENROAD) flow/eco_swap.tcl > $(BUILD)/logs/eco_$$step.log 2>&1 \
 	            || { echo "eco $$step failed: log in $(BUILD)/logs/eco_$$step.log"; exit 1; }; \
 	    done && \
 	    pids=""; for report in $(ECO_REPORTS); do \

@@ -507,6 +507,9 @@ proc net_slew {net} {
     return $worst
 }
 
+# The candidates after the driver are a trial for the next closure run:
+# they are tried only when MTR_SLEW_WIDE is 1 (make gds SLEW_WIDE=1).
+set ::slew_wide [expr {[info exists ::env(MTR_SLEW_WIDE)] && $::env(MTR_SLEW_WIDE) eq "1"}]
 set slew_nets {}
 if {$step in {repair_ss repair_ff repair_tt}} {
     utl::teeStringBegin
@@ -532,21 +535,78 @@ if {$step in {repair_ss repair_ff repair_tt}} {
             lappend swaps "  $net: driven by a port"
             continue
         }
-        set master [twin $driver SL]
-        if {$master eq "" || $master eq "NULL"} {
-            lappend swaps "  $net: driver [[$driver getMaster] getName] has no faster twin"
-            continue
+        # Candidates in turn, each kept only if it clears the limit and hold
+        # stays at its level: the driver alone, then with the driver of its
+        # input as well (a sharper input edge), then with the loads over
+        # the limit too (their pin capacitance differs by flavor). On
+        # route_07 the driver alone gave 320.3 ps against 320 (eco_06).
+        set input_driver ""
+        foreach input [get_pins -of_objects [$driver_pin instance] -filter "direction==input"] {
+            set input_net [get_nets -quiet -of_objects $input]
+            if {$input_net eq ""} {
+                continue
+            }
+            set source [lindex [get_pins -quiet -of_objects $input_net -filter "direction==output"] 0]
+            if {$source ne ""} {
+                set input_driver [sta::sta_to_db_inst [$source instance]]
+                if {$input_driver eq "NULL"} {
+                    set input_driver ""
+                }
+            }
+            break
+        }
+        set over_loads {}
+        foreach load [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+            if {[get_property $load slew_max] > $slew_limit} {
+                set inst [sta::sta_to_db_inst [$load instance]]
+                if {$inst ne "NULL" && $inst ne ""} {
+                    lappend over_loads $inst
+                }
+            }
+        }
+        set candidates [list [list $driver]]
+        if {!$::slew_wide} {
+            # The driver alone, as in the release run
+        } elseif {$input_driver ne ""} {
+            lappend candidates [list $driver $input_driver]
+            lappend candidates [list $driver $input_driver {*}$over_loads]
+        } else {
+            lappend candidates [list $driver {*}$over_loads]
         }
         set before [net_slew [get_nets $net]]
         set hold   [worst min]
-        set old    [swap $driver $master]
-        set after  [net_slew [get_nets $net]]
-        if {$after <= $slew_limit && [worst min] >= min($hold, $hold_target)} {
-            lappend swaps [format "  %-60s %s -> %s  (slew of %s %.1f -> %.1f ps)" [$driver getName] [$old getName] \
-                [$master getName] $net $before $after]
-        } else {
-            swap $driver $old
-            lappend swaps [format "  %s: SLVT driver gives %.1f ps against %.1f ps, not kept" $net $after $slew_limit]
+        set kept   0
+        foreach cells $candidates {
+            set undo {}
+            foreach inst $cells {
+                set master [twin $inst SL]
+                if {$master eq "" || $master eq "NULL"} {
+                    continue
+                }
+                lappend undo [list $inst [swap $inst $master]]
+            }
+            if {![llength $undo]} {
+                continue
+            }
+            set after [net_slew [get_nets $net]]
+            if {$after <= $slew_limit && [worst min] >= min($hold, $hold_target)} {
+                foreach entry $undo {
+                    lassign $entry inst old
+                    lappend swaps [format "  %-60s %s -> %s  (slew of %s %.1f -> %.1f ps)" [$inst getName] [$old getName] \
+                        [[$inst getMaster] getName] $net $before $after]
+                }
+                set kept 1
+                break
+            }
+            foreach entry [lreverse $undo] {
+                lassign $entry inst old
+                swap $inst $old
+            }
+            lappend swaps [format "  %s: SLVT on %d cells (driver first) gives %.1f ps against %.1f ps, not kept" \
+                $net [llength $undo] $after $slew_limit]
+        }
+        if {!$kept} {
+            lappend swaps "  $net: no candidate cleared the limit"
         }
     }
     lappend lines "nets over the slew limit before the swaps: [llength $slew_nets]" [summary "after slew swaps"]

@@ -211,6 +211,11 @@ eco_06      eco stage again on route_07's untouched route, with the
 signoff_07  whole sign-off on eco_06's layout: timing met in both modes at
             every corner, DRC, LVS and routing pass; port skew and 5 slew
             pins at FF fail (signoff_07.rst)
+ports_01    trial of flow/port_registers.tcl on the release run's built
+            tree: the two early port registers (core reset synchronizer)
+            brought to the mean; the late ones behind clock gates are not
+            mended by a buffer of their own (ports_01.rst); not an
+            implementation run
 eco_05      eco stage with one session a corner on route_05's database:
             the FF view now equals sign-off's (-2.47 ps), the hold target
             is applied, FF hold -2.5 to +1.6 ps with 13 clock swaps, SS

@@ -21,7 +21,7 @@ It is wired into the tree stage behind ``PORT_REGISTERS=1``, off by
 default.
 
 The trial ran the procedure in a session of its own
-(``/var/cache/exp-port/port_test.tcl``, not committed: it reads the tree
+(``flow/port_registers_trial.tcl``: it reads the tree
 database, loads both scenes, reads the SDC with the tree marked as built
 and calls the procedure) on a copy of ``5_1_tree.odb`` of the release run
 release_01 at commit ``8c4c351``: the tree just built, with the SRAM clock

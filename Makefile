@@ -75,16 +75,10 @@ place: scan
 # trunk (cts_06), which is off by default.
 CLOCK_GROUPS ?= 0
 
-# PORT_REGISTERS=1 puts buffers on the clock of the port registers that
-# arrive more than 20 ps before the mean (flow/port_registers.tcl), a
-# trial for the port skew of signoff_07 that is off by default.
-PORT_REGISTERS ?= 0
-
 cts: place
 	@printf 'clock groups %s\n' $(CLOCK_GROUPS) > $(BUILD)/cts.settings
-	@if [ "$(PORT_REGISTERS)" = 1 ]; then printf 'port registers 1\n' >> $(BUILD)/cts.settings; fi
-	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash $(BUILD)/cts.settings flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/cts_groups.tcl flow/cts_balance.tcl flow/port_registers.tcl constraints/mtr_func.sdc,\
-	    MTR_CLOCK_GROUPS=$(CLOCK_GROUPS) MTR_PORT_REGISTERS=$(PORT_REGISTERS) $(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash $(BUILD)/cts.settings flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/cts_groups.tcl flow/cts_balance.tcl constraints/mtr_func.sdc,\
+	    MTR_CLOCK_GROUPS=$(CLOCK_GROUPS) $(OPENROAD) flow/cts.tcl)
 
 # The shift session buffers the reset synchronizers' D pins, whose hold
 # check exists in shift only, before the global route.

@@ -331,22 +331,6 @@ lappend split_lines [format "worst clock pin slew at SS after the split: %.1f ps
 puts [lindex $split_lines end]
 
 # ============================================================================
-# Port registers near the mean arrival
-# ============================================================================
-
-# flow/port_registers.tcl says why. Up to 3 rounds of BUFx2 (about 15 to
-# 20 ps each at SS with a few flops), to within 20 ps of the mean at SS on
-# placement parasitics, which leaves 24 ps of the 44.45 ps window for the
-# change to routed parasitics. It is a trial for the next closure run and
-# runs only when MTR_PORT_REGISTERS is 1 (make gds PORT_REGISTERS=1), so
-# that the default flow stays the one of the release run.
-set port_lines {}
-if {[info exists ::env(MTR_PORT_REGISTERS)] && $::env(MTR_PORT_REGISTERS) eq "1"} {
-    source flow/port_registers.tcl
-    set port_lines [delay_early_port_registers core_clk ss 20.0 BUFx2_ASAP7_75t_L 3 $func_sdc]
-}
-
-# ============================================================================
 # Balance
 # ============================================================================
 
@@ -415,7 +399,7 @@ foreach inst [$block getInsts] {
 
 set lines [list "clock tree [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]" \
     "  cells $cells   clock buffers $buffers"]
-foreach line [concat $group_lines $sram_leaves $split_lines $port_lines $balance_lines $tree_arrival $tree_slack $setup_slack $hold_slack $final_arrival $final_slack] {
+foreach line [concat $group_lines $sram_leaves $split_lines $balance_lines $tree_arrival $tree_slack $setup_slack $hold_slack $final_arrival $final_slack] {
     lappend lines "  $line"
 }
 set record [open $out/runs.txt a]

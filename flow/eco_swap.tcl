@@ -185,9 +185,12 @@ proc iterm_driver {iterm} {
     return ""
 }
 
+# The clock input of a buffer or register (A, CLK) or of an SRAM macro
+# (clk). Without clk, a hold miss at a macro's input found no capture clock
+# cells to try (release_01: wd_in[34] of the even geometry RAM at FF).
 proc clock_iterm {inst} {
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {A CLK}} {
+        if {[[$iterm getMTerm] getName] in {A CLK clk}} {
             return $iterm
         }
     }

@@ -17,8 +17,9 @@ flow/port_registers.tcl moves each port register that arrives more than
 20 ps before the mean at SS onto a BUFx2 of its own below its leaf net,
 for up to three rounds. Mean and arrivals are those of the SDC helper's
 own measure (midway between early and late), on placement parasitics.
-It is wired into the tree stage behind ``PORT_REGISTERS=1``, off by
-default.
+It is not wired into the tree stage: a change of flow/cts.tcl would make
+every later stage of a build run again, and the trial below did not show
+it to be the fix that the layout needs.
 
 The trial ran the procedure in a session of its own
 (``flow/port_registers_trial.tcl``: it reads the tree

@@ -216,6 +216,10 @@ ports_01    trial of flow/port_registers.tcl on the release run's built
             brought to the mean; the late ones behind clock gates are not
             mended by a buffer of their own (ports_01.rst); not an
             implementation run
+eco_07      eco stage with the SRAM clock pin taken as a clock input, on
+            release_01's route: FF hold -2.8 to +1.6 ps (the even geometry
+            RAM's own clock buffer to SLVT), SS setup +4.8 ps and hold
+            +2.1 ps; no finish or sign-off yet (eco_07.rst)
 eco_05      eco stage with one session a corner on route_05's database:
             the FF view now equals sign-off's (-2.47 ps), the hold target
             is applied, FF hold -2.5 to +1.6 ps with 13 clock swaps, SS

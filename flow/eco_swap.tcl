@@ -294,6 +294,91 @@ if {$step eq "repair_ss"} {
 }
 
 # ============================================================================
+# Port registers at SS
+# ============================================================================
+
+# The sign-off's clocks check holds every register on a port path within
+# 5% of the period (44.45 ps) of the mean clock arrival at every corner.
+# release_01 failed it at SS by late registers: scan-chain ends of the
+# fitter's sums behind their slots' clock gates, the worst 51.2 ps after
+# the mean (ports_01 had shown the same registers latest on the tree). In
+# repair_ss the clock cells of each port register more than port_target
+# after the mean go to SLVT, nearest first, with the acceptance of the
+# clock pass above; the mean and the port registers are those of
+# flow/port_registers.tcl (the SDC helper's measure), the mean taken again
+# after every ten swaps. An early port register cannot be delayed here.
+set port_target 30.0
+
+if {$step eq "repair_ss"} {
+    source flow/port_registers.tcl
+    lassign [clock_measure core_clk] by_instance latencies means
+    set port_pins [dict values [port_register_pins $by_instance]]
+    set port_mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+    # The measure takes each pin midway between its early and late
+    # arrival; a swap is judged on the late arrival (ps, as get_property
+    # gives it), less the pin's offset between the two at the start.
+    set ::port_offset [dict create]
+    foreach pin $port_pins {
+        set midway [sta::time_sta_ui [lindex [dict values [dict get $latencies $pin]] 0]]
+        dict set ::port_offset $pin [expr {[get_property $pin arrival_max_rise] - $midway}]
+    }
+    proc port_late {pins mean target} {
+        set late {}
+        foreach pin $pins {
+            set arrival [expr {[get_property $pin arrival_max_rise] - [dict get $::port_offset $pin]}]
+            if {$arrival > $mean + $target} {
+                lappend late [list $pin $arrival]
+            }
+        }
+        return [lsort -real -decreasing -index 1 $late]
+    }
+    set late [port_late $port_pins $port_mean $port_target]
+    lappend lines [format "port registers: %d, mean of all registers %.1f ps, %d more than %.0f ps after it, latest %.1f ps" \
+        [llength $port_pins] $port_mean [llength $late] $port_target [expr {[llength $late] ? [lindex $late 0 1] : 0.0}]]
+    set exhausted {}
+    set kept 0
+    for {set round 1} {$round <= 100 && [llength $late]} {incr round} {
+        set pin ""
+        foreach entry $late {
+            if {[lsearch -exact $exhausted [get_full_name [lindex $entry 0]]] < 0} {
+                set pin [lindex $entry 0]
+                break
+            }
+        }
+        if {$pin eq ""} {
+            break
+        }
+        set swapped_one 0
+        foreach inst [clock_chain [sta::sta_to_db_inst [$pin instance]]] {
+            if {[try_clock_swap $inst $pin]} {
+                set swapped_one 1
+                incr kept
+                break
+            }
+        }
+        if {!$swapped_one} {
+            lappend exhausted [get_full_name $pin]
+        }
+        if {$kept > 0 && $kept % 10 == 0 && $swapped_one} {
+            lassign [clock_measure core_clk] by_instance latencies means
+            set port_mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+        }
+        set late [port_late $port_pins $port_mean $port_target]
+    }
+    lassign [clock_measure core_clk] by_instance latencies means
+    set port_mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+    set late [port_late $port_pins $port_mean $port_target]
+    set earliest ""
+    foreach pin $port_pins {
+        set arrival [expr {[get_property $pin arrival_max_rise] - [dict get $::port_offset $pin]}]
+        set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+    }
+    lappend lines [format "port registers after %d swaps: mean %.1f ps, %d more than %.0f ps after it, latest %.1f ps, earliest %.1f ps, %d with no swap left" \
+        $kept $port_mean [llength $late] $port_target [expr {[llength $late] ? [lindex $late 0 1] : 0.0}] $earliest [llength $exhausted]]
+    lappend lines [summary "after port register swaps"]
+}
+
+# ============================================================================
 # Setup at SS
 # ============================================================================
 

@@ -16,7 +16,7 @@ gives the failing case, its severity, the fix that the specification now
 carries, the bench run or flow run that covers it, and its state. Bench
 runs are named by their plusargs (Testbench, section 2), and flow runs by
 their records in ``runs/``. Rows R1 to R11 come from the first review, C1 to
-C6 from the second, and D1 to D14 from the implementation runs.
+C6 from the second, and D1 to D15 from the implementation runs.
 
 A bench row is closed when its run passes. Every bench run named below
 passed in one ``make bench`` on commit bf517bc (Testbench, section 3). A
@@ -333,6 +333,17 @@ that carries the fix.
      - The eco stage loads one corner a session and reads parasitics
        before constraints, as sign-off does; the FF session then read
        the path at -2.47 ps, and the target is passed in ps (eco_05).
-     - runs eco_05 and eco_06, and sign-off slack in signoff_07
+     - runs eco_05 and eco_06, and sign-off slack in signoff_07 and
+       release_01
      - closed (signoff_07: hold and setup met in both modes at every
-       corner)
+       corner; release_01's one hold miss has the cause of D15)
+   * - D15
+     - The eco stage's hold pass walked from an endpoint to its clock
+       through the pins A and CLK only, so at an SRAM input it never
+       tried the macro's own clock buffer: release_01 kept -2.8 ps of
+       hold at FF at ``wd_in[34]`` of the even geometry RAM.
+     - major
+     - The macro's ``clk`` pin counts as a clock input; the SRAM's clock
+       buffer to SLVT takes the endpoint to +1.6 ps at FF (eco_07).
+     - runs release_01 and eco_07
+     - open until a sign-off run on the eco_07 stage

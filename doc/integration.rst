@@ -124,20 +124,18 @@ pin, and belong to those runs only.
 ==========  ===================  ===========  =================  ===========
 Run         Parasitics           Clock        Register arrival   Spread
 ==========  ===================  ===========  =================  ===========
-signoff_04  extracted, route_05  core_clk     445.3 to 596.9 ps  151.6 ps
-                                              (mean 524.2 ps)
-signoff_04  extracted, route_05  core_clk     533.0 to 544.0 ps  11.0 ps
+release_01  extracted, release   core_clk     451.4 to 582.3 ps  130.9 ps
+                                              (mean 523.3 ps)
+release_01  extracted, release   core_clk     531.4 to 546.2 ps  14.8 ps
                                  SRAM pins
-cts_02      placement, after     core_clk     549.5 to 572.0 ps  22.5 ps
-            the tree             SRAM pins
-cts_02      placement, after     fab_clk      121.3 to 129.7 ps  8.3 ps
-            the tree
-signoff_04  extracted, route_05  fab_clk      mean 106.6 ps      6.2 ps
+release_01  extracted, release   fab_clk      108.2 to 116.8 ps  8.6 ps
+                                              (mean 112.6 ps)
 ==========  ===================  ===========  =================  ===========
 
 The spread is larger than the project's own limit of 89 ps at SS, because
 the branches behind the 317 clock gates arrive after the free ones (section
-10); the latest register is inside the 600 ps limit. The Liberty
+10); the latest register is inside the 600 ps limit. The figures are the
+project's clock check on release_01's extracted layout. The Liberty
 models carry the shortest and longest tree path of each clock (Hand-off
 Views, section 5), and those of the signed-off layout replace this table.
 
@@ -297,12 +295,12 @@ fakeram7_64x256   4      3 mW                       12 mW
 fakeram_256x64    2      2 mW                       4 mW
 ================  =====  =========================  ===========
 
-In run signoff_04 (route_05's layout) the block drew 67.9 mW at TT on the
-workload, and the static drop was 1.43% on VDD and 1.75% on VSS against the
+In the release run release_01 the block drew 68.23 mW at TT on the
+workload, and the static drop was 1.26% on VDD and 1.98% on VSS against the
 specification's limit of 3% per rail. That limit is shared with the chip
 level, because the drops of the chip's grid, bumps and package add to the
-block's own. The chip level may therefore add at most 1.57% on VDD and
-1.25% on VSS by the signoff_04 figures, and VSS is the tighter rail. Should
+block's own. The chip level may therefore add at most 1.74% on VDD and
+1.02% on VSS by the release_01 figures, and VSS is the tighter rail. Should
 the chip need a larger share, the block's straps over the macro cluster are
 the first to widen. The block's figures hold only for feeds at the bump
 positions above, and a chip with another bump array must run the block's IR
@@ -313,30 +311,32 @@ check again with its own points.
 
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
-The specification allows SLVT on at most 35% of the cells. In run
-signoff_07 the share was 22.6% (45,158 of 200,236 cells).
+The specification allows SLVT on at most 35% of the cells. In the release
+run release_01 the share was 22.8% (45,017 of 197,182 cells).
 
 10 Known Misses
 ===============
 
 The block is handed off with the open items below, taken from the sign-off
-configuration's pending list (``signoff/pending``) after run signoff_07 on
-the C1 layout (route_07 with the eco stage of eco_06). Each stands with its
-figure until a layout closes it. Timing in both modes at every corner,
-routing, DRC, LVS and clock slew passed in that run.
+configuration's pending list (``signoff/pending``) after the release run
+release_01 (Release 1.0). Each stands with its figure until a layout
+closes it. Setup in both modes at every corner, routing, DRC, LVS,
+electrical limits and clock slew passed in that run.
 
 ============  =================================================================
 Item          Figure and effect on integration
 ============  =================================================================
-clocks        Port skew of core_clk at SS in function 61.8 ps against the
-              44.45 ps window, 6 of 94 port registers over; the seed
-              buffer's slope_x registers arrive early (441.3 ps against the
-              mean of 503.1 ps). The port budgets count from the mean, so
-              the chip's budgets at these registers' ports must allow up
-              to 17 ps more than the window gives.
-electrical    5 scan enable pins of used-mask rows over the 0.32 ns slew
-              limit at FF, worst 0.3213 ns. Internal to the block.
-clock_skew    core_clk register spread 135.8 ps at SS against the project's
-              89 ps; insertion 592.5 ps meets its 600 ps. The chip's tree
+slack         Hold at FF -2.8 ps in both modes at one SRAM input of the
+              block (``wd_in[34]`` of the even geometry RAM). Internal to
+              the block; mended by the eco stage of eco_07, not yet signed
+              off.
+clocks        Port skew of core_clk at SS in function 51.2 ps against the
+              44.45 ps window, 5 of 94 port registers over; scan-chain ends
+              of the fitter arrive late (541.9 ps against the mean of
+              490.7 ps). The port budgets count from the mean, so the
+              chip's budgets at these registers' ports (scan_out) must
+              allow up to 7 ps more than the window gives.
+clock_skew    core_clk register spread 130.9 ps at SS against the project's
+              89 ps; insertion 582.3 ps meets its 600 ps. The chip's tree
               takes them from the Liberty models as they are.
 ============  =================================================================

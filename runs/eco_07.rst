@@ -54,7 +54,31 @@ release_01 (67 swaps: 63 clock cells of the latest registers, the rest
 setup and hold). No net was over the slew limit at any corner, so the
 slew candidates of ``SLEW_WIDE=1`` were not exercised by this run.
 
-3 What Is Open
+3 Port Registers at SS
+======================
+
+release_01's sign-off then failed its port skew on late registers
+(51.2 ps against 44.45 ps, ``u_fitter.u_sums/g_slot[3].sums[87]`` at
+541.9 ps against a mean of 490.7 ps). repair_ss now also swaps the clock
+cells of each port register more than 30 ps after the mean to SLVT,
+nearest first, with the clock pass's acceptance (the register earlier,
+setup and hold TNS not worse). Run again as repair_ss alone on the same
+copy (3 threads)::
+
+  port registers: 95, mean of all registers 490.8 ps, 10 more than 30 ps
+    after it, latest 541.9 ps
+  port registers after 5 swaps: mean 488.4 ps, 3 more than 30 ps after it,
+    latest 536.6 ps, earliest 447.7 ps, 3 with no swap left
+
+The measure equals the sign-off's (mean 490.8 against 490.7 ps, the same
+latest register at 541.9 ps). Five swaps were kept, among them three
+delay buffers of the trunk, which move the mean too; the latest port
+register stays 48.2 ps after the mean, over the 44.45 ps window, and the
+earliest is 40.7 ps before it. So the eco stage narrows the miss but
+cannot close it: the late registers' delay lies behind their clock
+gates, which the clock pass had already sped.
+
+4 What Is Open
 ==============
 
 Finish, GDS and a whole sign-off run on this eco database; the next

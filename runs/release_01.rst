@@ -85,12 +85,66 @@ Iter.  Time       Violations  Largest RSS sampled  Swap in use
 4 Eco Stage
 ===========
 
-@ECO@
+The eco stage's figures, each at its own corner in the sign-off's order
+(one corner a session, parasitics before constraints)::
+
+  repair_ss func ss, start           setup    -1.5 ps  hold    -7.4 ps
+  registers after 585 ps at SS: 692, latest 614.8 ps
+  registers after 585 ps at SS: 0 (63 clock swaps)
+  setup round 1                      setup     4.8 ps  hold    -7.4 ps
+  hold round 1                       setup     4.8 ps  hold     2.5 ps
+  repair_ff func ff, start           setup   114.5 ps  hold    -2.8 ps
+  repair_tt func tt, start           setup    83.2 ps  hold     3.3 ps
+  check_ss func ss, start            setup     4.8 ps  hold     2.2 ps
+  report shift ss, start             setup   462.6 ps  hold    27.0 ps
+  report shift ff, start             setup   618.3 ps  hold     5.4 ps
+
+Setup at SS took two SLVT swaps of hold buffers on the path into the
+result link's ``credit_returned`` (-1.5 to +6.3 ps), and hold at SS two
+clock buffers of used-mask row 19 (-7.4 to +2.5 ps at its scan input).
+At FF, ``wd_in[34]`` of the even geometry RAM's macro, from
+``u_config/access_data[2]``, stayed at -2.8 ps: the stage tried its data
+cells and the launch clock cells, but no capture clock cell, because it
+took only the pins A and CLK as clock inputs and the macro's is ``clk``
+(eco_07 mends this). No net was over the slew limit at any corner. The
+finish stage's own two-scene report read -18.0 ps of hold at SS and
+-8.7 ps at FF, on input paths from scan_in whose port delays count from a
+reference register that a two-scene session picks differently; the
+sign-off, one corner a session, read them as met (eco_05 found the
+same).
 
 5 Sign-off
 ==========
 
-@SIGNOFF@
+``signoff run signoff/mtr.toml -j 12 --record`` ran from 02:33:51 to
+03:25 (51 minutes; its routing check ended last, 3,085 s after the
+start) and ended::
+
+  SIGNOFF FAIL mtr (not signed off): 24 passed; failed: slack,
+  electrical, rebuilt; open: clocks; not applicable: lock, frozen,
+  antenna, levels, faults, record
+
+- slack (34 of 36 items): hold at FF -2.844 ps in both modes at
+  ``u_front.u_geom_ram_even/u_macro/wd_in[34]`` from
+  ``u_config/access_data[2]``, 1 of 49,904 endpoints. Setup slack
+  function SS/TT/FF +4.8/+83.2/+114.5 ps, shift +421.8/+554.3/+618.3 ps;
+  hold SS/TT/FF +2.2/+3.3/-2.8 ps in both modes.
+- clocks (15 of 16, open under mtr:clocks): port skew of core_clk at SS
+  in function 51.2 ps against 44.45 ps, 5 of 94 port registers over, the
+  worst ``u_fitter.u_sums/g_slot[3].sums[87]`` at 541.9 ps against the
+  mean of 490.7 ps. Clock slew 37.5 ps worst against 60 ps.
+- electrical (13 of 14): no pin over a limit; the pending row
+  mtr:electrical had nothing under it and is removed.
+- rebuilt (1 of 3): the LEF equals the committed one; the committed
+  Liberty models of eco_06's layout differ from release_01's in 667 (SS)
+  and 679 (FF) entries. The release_01 models are committed.
+- Passed: drc (0 judged markers), lvs, routing (0 router violations,
+  1,091,164 um, 1,825,677 vias), ir (1.98%, 13.9 mV), power (68.23 mW at
+  TT, of which 34.95 mW macros by their Liberty), grid, parasitics,
+  corners, macros, placement (197,182 placed cells, 55.8%), size (180,896
+  synthesized cells), structure, design, bench (1,026-cycle event
+  interval, 2.53% stall), coverage, mutants (96.7%), equiv, rtl, gatesim,
+  crossings, exceptions, constrained, sdc and goals.
 
 6 Project Checks and View Checks
 ================================
@@ -100,4 +154,8 @@ Iter.  Time       Violations  Largest RSS sampled  Swap in use
 7 Files
 =======
 
-@FILES@
+Committed from this run: runs/signoff.csv (written by ``--record``),
+views/mtr_ss.lib and views/mtr_ff.lib (``make views`` of this run), and
+doc/images/mtr_route.png (``make picture`` on this run's GDS). The
+router's memory samples were taken by a shell loop of ``ps``-style reads
+of ``/proc`` each minute, outside the repository; section 3 gives them.

@@ -36,7 +36,7 @@ flow's function figures after its swaps (hold +2.5 ps at SS), and eco_05
 the stage's figures with one session a corner (hold at FF). route_07 and
 eco_06 give the finish stage's figures after their eco stages, signoff_06's
 DRC the judged markers of its failing rules (55,866, from
-rewritten wires), and signoff_07 the command's figures.
+rewritten wires), and signoff_07 and release_01 the command's figures.
 SRAM paths rest on the macros' typical-only view (estimates). Area is the
 placed standard-cell area, and the macros add 7,629 um2. Util is the
 standard-cell and macro area over the core.
@@ -82,6 +82,7 @@ route_07    det. rte   +12.4         0.0          +1.7 (FF)   0     0         56
 signoff_06  sign-off   stopped       stopped      stopped     n/a   55,866    n/a   n/a
 eco_06      ECO        +12.4         0.0          +1.7 (FF)   n/a   no route  n/a   n/a
 signoff_07  sign-off   +12.4         0.0          +1.7 (FF)   n/a   0         56.2  26,807
+release_01  sign-off   +4.8          0.0          -2.8 (FF)   n/a   0         55.8  26,573
 ==========  =========  ============  ===========  ==========  ====  ========  ====  ==========
 
 The runs are described below.
@@ -216,6 +217,11 @@ ports_01    trial of flow/port_registers.tcl on the release run's built
             brought to the mean; the late ones behind clock gates are not
             mended by a buffer of their own (ports_01.rst); not an
             implementation run
+release_01  the release run: make signoff from a clean checkout of 8c4c351
+            on a new machine, make gds 4 h 2 min, router peak 47.8 GB;
+            SIGNOFF FAIL with 24 passed: one FF hold endpoint at an SRAM
+            input (-2.8 ps), port skew 51.2 ps, the old Liberty models
+            (release_01.rst)
 eco_07      eco stage with the SRAM clock pin taken as a clock input, on
             release_01's route: FF hold -2.8 to +1.6 ps (the even geometry
             RAM's own clock buffer to SLVT), SS setup +4.8 ps and hold

@@ -12,126 +12,118 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of run route_07 with the eco stage of eco_06 (C1 RTL),
-309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
-(orange), M6 (purple) and M7 (light blue, with the power grid's M7
-straps); the open boxes are the four hit-list and two geometry macros.
-The picture is generated from the GDS that signoff_07 read, by
-flow/route_picture.py (`make picture`).
+Routed layout of Release 1.0 (run release_01), 309.4 x 206.3 um, signal
+metals M2 (blue), M3 (green), M4 (red), M5 (orange), M6 (purple) and M7
+(light blue, with the power grid's M7 straps); the open boxes are the
+four hit-list and two geometry macros. The picture is generated from the
+GDS that release_01's sign-off read, by flow/route_picture.py (`make
+picture`).
 
-## Status
+## Status: Release 1.0
 
-The block is **not signed off**. The last whole `signoff run` (signoff_07)
-was made on the layout of the C1 RTL: route_07's detailed route with the
-eco stage of eco_06, built by the flow of commit `04a26c1`, judged from a
-checkout of commit `7177f63`. Its verdict was SIGNOFF FAIL with 26 checks
-passed. Timing is met in both modes at every corner (setup +12.4 ps and
-hold +3.8 ps at SS, hold +1.7 ps at FF), so the slack check failed only
-because its pending row had nothing left under it (the row is now
-removed). DRC, LVS and routing pass, as do bench, coverage, mutants,
-gate-level runs, equivalence, RTL comparison, crossings, placement, grid,
-IR drop, power and parasitics. Two misses remain in the command's
-checks: the port skew of core_clk at SS, 61.8 ps against 44.45 ps at 6 of
-94 port registers (the seed buffer's slope_x registers arrive early on
-this tree), and the slew of 5 scan enable pins of used-mask rows at FF,
-0.3213 ns against 0.32 ns. The project's clock check reads core_clk
-insertion at 592.5 ps, inside its 600 ps limit, and the register skew at
-135.8 ps against 89 ps. Each miss stands in signoff/pending with its
-figure, cause and attempts.
+Release 1.0 is the layout that `make signoff` built and judged from a
+clean checkout of commit `8c4c351` on an empty build folder, on a new
+machine (run release_01, runs/release_01.rst; doc/release_notes.rst). Its
+verdict is **SIGNOFF FAIL**: the block is **not signed off**. The whole
+`signoff run` passed 24 checks, among them DRC, LVS, routing, IR drop,
+power, equivalence, gate-level simulation, bench, coverage and mutants.
+What did not pass:
 
-The C1 change of the design review (a straight track with one missed
-layer forms one seed) is in this layout; it covers a track whose hit
-before the gap lies in the first four slots of its layer, and comparing
-all 32 slots did not fit the frozen core, so the rest stays open. Its
-detailed route took 2 hours with zero violations left (route_07). The
-eco stage of `make gds` then took setup at SS from -6.4 to +12.4 ps and
-hold from -5.9 to +3.8 ps at SS and from -3.3 to +1.7 ps at FF by swaps
-between LVT and SLVT twins, which change no wire, and brought the
-latest register's clock from 605.7 to 592.5 ps (eco_06). Its first
-version wrote its database after extracting it, which rewrote the routed
-wires, and that GDS failed DRC (signoff_06); the extraction now runs in
-a session of its own. The buffer ECO with its own route is kept as
-`make eco-route`: its router's first iteration covers the whole die
-whatever the guides and rose past 46 GB (eco_03). The 1,336 cells that
-drive no load (netlist_01) and the four region stall registers that
-synthesis merged into one stay listed as deviations.
+- slack: one hold miss at FF, -2.8 ps in both modes at `wd_in[34]` of the
+  even geometry RAM's macro. Setup is met in both modes at every corner
+  and hold everywhere else. The eco stage did not try the macro's own
+  clock buffer; it does now, and on release_01's route it gives +1.6 ps
+  at FF (eco_07), not yet confirmed by a sign-off run.
+- clocks: the port skew of core_clk at SS, 51.2 ps against 44.45 ps, at 5
+  of 94 port registers, all late scan-chain ends behind the fitter's slot
+  clock gates (signoff_07 had missed on the early side on its layout).
+- electrical: nothing breaks a limit on this layout (the scan enable slew
+  of signoff_07 is gone); the check failed only because its pending row
+  had nothing under it, and the row is removed.
+- rebuilt: the committed Liberty models were still those of eco_06's
+  layout. The models of release_01 are now committed.
 
-The tree stage's redesign stays open. The trial tree of cts_06 puts every
-register three cells below its group root (a clock gate, a gate clone or
-a free-register buffer) and lets the tree builder build only the trunk:
-on placement estimates it gave 48.5 ps of skew and 472.6 ps of insertion
-at SS, but at global route 114.9 ps, and its hold repair did not
-converge. It is built only with `make gds CLOCK_GROUPS=1`.
+The project's own checks on the same layout: the four-state reset check,
+the scan shift through 16 chains of 24,478 flops and its self-test, the
+SLVT share (22.8%) and the utilization (53.37% at the start, 55.8% final)
+pass; the clock check fails on the register skew of core_clk, 130.9 ps at
+SS against the specification's 89 ps, with the insertion at 582.3 ps
+inside its 600 ps limit (pending row clock_skew).
+
+`make gds` took 4 h 2 min and the whole `make signoff` @TOTAL@ on 15
+cores; the router peaked at 47.8 GB and needs swap beside this 47 GB
+machine (release_01, section 3).
 
 The RTL was frozen at commit `785633c`, and the outline with it (die
-309.42 x 206.28 um, core 305.10 x 201.96 um); the floorplan stage now takes
-these as fixed figures. The planned size is 180,000 cells: the
-specification's first estimate of 50,000 was corrected after the first
-synthesis at 32 hit slots a layer gave 180,569 (size check passed in
-signoff_04).
+309.42 x 206.28 um, core 305.10 x 201.96 um), with the C1 change of the
+design review on top (a straight track with one missed layer forms one
+seed, for a hit before the gap in the first four slots of its layer).
+The planned size is 180,000 cells: the specification's first estimate of
+50,000 was corrected after the first synthesis at 32 hit slots a layer
+gave 180,569.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +12.4 ps, TNS 0 (func); TT +64.7 ps, FF +94.5 ps | signoff_07 | met |
-| core_clk hold at SS and FF | +3.8 ps at SS, +1.9 ps at TT, +1.7 ps at FF, both modes | signoff_07 | met |
-| fab_clk 2.5 ns setup at SS | no failing endpoint | signoff_07 | met |
-| Uncertainty 27/8 ps core, 75/8 ps fab | both SDCs pass the sdc check | signoff_07 | met |
-| Modes func and scan shift (100 MHz) | shift setup +433.1 ps at SS; shift hold +3.8/+1.9/+1.7 ps at SS/TT/FF | signoff_07 | met |
-| hit_* 400 ps in and out | no failing endpoint | signoff_07 | met |
-| res_* 578 ps in and out | no failing endpoint; port skew of core_clk 61.8 ps against 44.45 ps (6 of 94 port registers) | signoff_07 | open |
-| ahb_* 1.25 ns in and out | no failing endpoint | signoff_07 | met |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | signoff_07 | met |
-| Starting utilization 53% | 53.37% at the start, 56.2% final (project check) | signoff_07 | met |
-| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations, no open or short; DRC and LVS pass | signoff_07 | met |
-| Static IR drop within 3% per rail | passes (ir check) | signoff_07 | met |
-| SLVT at most 35% of cells | 22.6% (45,158 of 200,236 cells, project check) | signoff_07 | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized | signoff_07 | met |
-| Worst-case event every 1,100 cycles | 1,026 cycles | signoff_07 bench | met |
-| Extender stall share under 4% | 2.53% | signoff_07 bench | met |
-| Slew 0.32 ns | 5 pins over at FF, worst 0.3213 ns, one scan enable net | signoff_07 | open |
-| Clock slew 60 ps at TT | passes (clocks check) | signoff_07 | met |
-| Clock skew and insertion (project limits 89 and 600 ps at SS) | 135.8 ps and 592.5 ps (project check on the extracted layout) | signoff_07 | skew open, insertion met |
-| Scan chains shift through | 16 chains, 24,478 flops on the final netlist (project check) | signoff_07 | met |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +4.8 ps, TNS 0 (func); TT +83.2 ps, FF +114.5 ps | release_01 | met |
+| core_clk hold at SS and FF | +2.2 ps at SS, +3.3 ps at TT, -2.8 ps at FF at one SRAM input, both modes | release_01 | open |
+| fab_clk 2.5 ns setup at SS | no failing endpoint | release_01 | met |
+| Uncertainty 27/8 ps core, 75/8 ps fab | both SDCs pass the sdc check | release_01 | met |
+| Modes func and scan shift (100 MHz) | shift setup +421.8 ps at SS; shift hold as in function | release_01 | hold open |
+| hit_* 400 ps in and out | no failing endpoint | release_01 | met |
+| res_* 578 ps in and out | no failing endpoint; port skew of core_clk 51.2 ps against 44.45 ps (5 of 94 port registers) | release_01 | open |
+| ahb_* 1.25 ns in and out | no failing endpoint | release_01 | met |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | release_01 | met |
+| Starting utilization 53% | 53.37% at the start, 55.8% final (project check) | release_01 | met |
+| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations, no open or short; DRC and LVS pass | release_01 | met |
+| Static IR drop within 3% per rail | 1.98% (13.9 mV) | release_01 | met |
+| SLVT at most 35% of cells | 22.8% (45,017 of 197,182 cells, project check) | release_01 | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized | release_01 | met |
+| Worst-case event every 1,100 cycles | 1,026 cycles | release_01 bench | met |
+| Extender stall share under 4% | 2.53% | release_01 bench | met |
+| Slew 0.32 ns | no pin over the limit in either mode at any corner | release_01 | met |
+| Clock slew 60 ps at TT | 37.5 ps worst (clocks check) | release_01 | met |
+| Clock skew and insertion (project limits 89 and 600 ps at SS) | 130.9 ps and 582.3 ps (project check on the extracted layout) | release_01 | skew open, insertion met |
+| Scan chains shift through | 16 chains, 24,478 flops on the final netlist (project check) | release_01 | met |
 
 Closed: the specification, the reference model, the RTL of every unit with
 the C1 change, the testbench with the reset and port tests, coverage,
 mutants, the four-state reset check, the constraints by mode, the flow to
-GDS with a clean route and an eco stage, and the whole sign-off run on it
-with timing in both modes at every corner, routing, DRC, LVS, IR drop and
-clock slew passing, the scan shift, SLVT share, utilization, clock
-insertion, and the hand-off views with their checks. Open: the port skew
-of core_clk, the slew of one scan enable net at FF, the register skew of
-core_clk, the route of the buffer ECO, C1's slot limit, the router's
-memory (47.8 GB with swap, against the aim of 40 GB), the merged stall
-registers, and the release run (`make signoff` from a clean checkout),
-which has not been made.
+GDS with a clean route and an eco stage, the release run from a clean
+checkout, and on its layout timing in both modes at every corner but one
+hold endpoint, routing, DRC, LVS, IR drop, electrical limits and clock
+slew, and the hand-off views with their checks. Open: the hold endpoint at
+the SRAM input (mended by eco_07, not yet signed off), the port skew of
+core_clk, the register skew of core_clk, the route of the buffer ECO,
+C1's slot limit, the router's memory (47.8 GB with swap, against the aim
+of 40 GB), and the merged stall registers.
 
 ### Power
 
-The command judges power at TT on the workload: 68.33 mW (signoff_07),
+The command judges power at TT on the workload: 68.23 mW (release_01),
 with the macros at their Liberty's 18.93 mW and the specification's
 assumed 16.0 mW at full read rate. The project's own analysis (`make
-power-corners`) read the same layout and workload activity at SS, TT and
-FF; its TT table is within 0.03 mW of the command's. The macros have a
-typical view only, so their Liberty power is the same at every corner and
-is an estimate. The table gives mW by unit (signoff_07).
+power-corners`) read the same layout and the workload activity of
+release_01's sign-off at SS, TT and FF; its TT total (68.20 mW) is within
+0.03 mW of the command's. The macros have a typical view only, so their
+Liberty power is the same at every corner and is an estimate. The table
+gives mW by unit (release_01).
 
 | Unit | SS | TT | FF |
 |---|---|---|---|
 | SRAM macros (Liberty only) | 18.93 | 18.93 | 18.93 |
-| clock tree | 11.68 | 13.98 | 18.96 |
-| front (ingest, isolation, staging, seeder) | 9.10 | 9.23 | 11.87 |
-| extender | 6.74 | 6.21 | 7.88 |
-| fitter | 2.19 | 1.29 | 1.57 |
-| top level, stall, resets and repair buffers | 1.12 | 1.19 | 1.59 |
-| hit-list read and registers | 1.06 | 1.18 | 1.51 |
-| configuration and counters | 0.42 | 0.25 | 0.31 |
+| clock tree | 11.58 | 13.93 | 18.88 |
+| front (ingest, isolation, staging, seeder) | 9.10 | 9.24 | 11.89 |
+| extender | 6.76 | 6.24 | 7.91 |
+| fitter | 2.21 | 1.32 | 1.61 |
+| hit-list read and registers | 1.05 | 1.18 | 1.51 |
+| top level, stall, resets and repair buffers | 0.99 | 1.04 | 1.39 |
+| configuration and counters | 0.43 | 0.27 | 0.34 |
 | AHB slave | 0.04 | 0.05 | 0.06 |
-| total of the instance table | 51.28 | 52.30 | 62.69 |
-| with the assumed macro power (16 mW) | 67.28 | 68.30 | 78.69 |
-| macro share | 51.9% | 51.1% | 44.4% |
+| total of the instance table | 51.10 | 52.20 | 62.54 |
+| with the assumed macro power (16 mW) | 67.10 | 68.20 | 78.54 |
+| macro share | 52.1% | 51.2% | 44.5% |
 
-Leakage is 6.42 mW at SS, 1.57 mW at TT and 1.26 mW at FF.
+Leakage is 6.33 mW at SS, 1.55 mW at TT and 1.25 mW at FF.
 
 ## Size and HIT_SLOTS
 
@@ -179,8 +171,8 @@ checks read only the legal placement, the chains and the constraints; the
 place stage then takes 6 minutes instead of 48. `build/` is a scratch
 folder. From a clean clone with an empty home folder, `.ci/run` took 17
 minutes 58 seconds at commit e4241a9, which runs the 144 random-start
-runs as well (15 minutes 52 seconds at b54d2c2), and passed in 28 minutes
-35 seconds at 7177f63 at the lowest priority beside a sign-off run.
+runs as well (15 minutes 52 seconds at b54d2c2), and passed in 19 minutes
+36 seconds at 8c4c351 at the lowest priority beside the release run.
 
 Other targets:
 
@@ -202,9 +194,14 @@ at once, not its thread count: its first iteration peaked at 46.7 GB at
 14 threads (route_05) and 45.0 GB at 10 (route_06), and the router gave
 a peak of 47.8 GB in route_07 (14 threads, 2 h 0 min to zero violations;
 the stage 2 h 6 min 50 s with 48.96 GB largest resident size by
-`/usr/bin/time`), with swap beside this machine's 47 GB. The eco, finish
-and gds stages took 16 min 55 s in route_07, and the whole sign-off run
-50 minutes at 12 cores in signoff_07. A route under 40 GB has not been found.
+`/usr/bin/time`), with swap beside this machine's 47 GB. In the release
+run (release_01) the router again peaked at 47.8 GB, in a saw-tooth of
+about four batches an iteration, each climbing to 38 to 46.6 GB and
+falling to 6 to 11 GB when it was merged, with up to 6.6 GB in swap
+(a 32 GB swap file was added to the machine); the route took 2 h 10 min,
+the eco, finish and gds stages 14 minutes, and the whole sign-off run 51
+minutes at 12 cores. A route under 40 GB has not been found: the
+router's `detailed_route` has no setting of its batch size.
 
 The grt stage runs two sessions. The first (flow/shift_hold.tcl) reads
 the shift SDC on the tree's database: it puts buffers before the D pins of

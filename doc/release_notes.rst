@@ -77,7 +77,7 @@ and ``$PYTHON_EXE`` with the klayout module, and jemalloc
     ln -s /a/scratch/folder build    # optional: the build folder is large
     make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_THREADS=12
 
-The release run took 4 h 2 min for ``make gds`` and @TOTAL@ for the whole
+The release run took 4 h 2 min for ``make gds`` and 5 h 23 min (exit status 2, for the failed sign-off and clock check) for the whole
 ``make signoff`` on 15 cores, with a router peak of 47.8 GB. The route
 needs swap beside a 47 GB machine (32 GB were added for release_01).
 

@@ -50,7 +50,13 @@ finish,     4 min 21 s   final database, SPEF and GDS
 gds
 ==========  ===========  ================================================
 
-``make gds`` took 4 h 2 min 5 s (22:26:44 to 02:28:49). @SIGNOFF_TIMES@
+``make gds`` took 4 h 2 min 5 s (22:26:44 to 02:28:49). The views took 5 minutes, the
+sign-off run 51 minutes, and the project checks and view checks 25
+minutes.
+The whole ``make signoff`` took 5 h 23 min 16 s (``/usr/bin/time``:
+largest resident size 48,973,248 kB, exit status 2, because the sign-off
+run and the project's clock check failed; its last line was ``failed:
+signoff run,project checks``).
 
 3 Router Memory
 ===============
@@ -149,7 +155,32 @@ start) and ended::
 6 Project Checks and View Checks
 ================================
 
-@PROJECT@
+``make -k project-checks`` and the view checks ran as part of ``make
+signoff``:
+
+- four-state reset check: FOURSTATE PASS, 400 samples.
+- scan shift: SCAN SHIFT PASS, 16 chains, 24,478 flops on the final
+  netlist of 197,188 cells; its self-test (a flop of chain 3 bypassed)
+  failed as it must.
+- SLVT share: 22.8% (45,017 of 197,182 logic cells), pass.
+- utilization: 53.37% at the start (53 +/- 0.5), 55.8% final, die
+  309.42 x 206.28 um, pass.
+- clock check: CLOCK SKEW FAIL, core_clk register skew 130.9 ps at SS
+  against 89 ps; insertion 582.3 ps inside 600 ps::
+
+    clock     corner registers     min    mean     max    skew srams     min     max sram skew
+    core_clk  SS         24384   451.4   523.3   582.3   130.9     6   531.4   546.2      94.8
+    core_clk  TT         24384   338.5   392.3   440.4   101.9     6   395.2   406.1      67.6
+    core_clk  FF         24384   274.5   318.2   363.8    89.3     6   316.7   326.3      51.8
+
+- view checks: VIEWS CHECK PASS (LEF, netlist and SPEF with every loaded
+  net annotated, Liberty at SS and FF with 568 arcs each within tolerance
+  of flat timing), and each check's self-test refused its planted fault.
+
+The project's power by unit (``make power-corners`` with this run's
+workload activity, run after it) gave 67.10, 68.20 and 78.54 mW at SS,
+TT and FF with the assumed macro power; the TT total is within 0.03 mW of
+the command's 68.23 mW (README, Power).
 
 7 Files
 =======

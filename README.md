@@ -50,7 +50,7 @@ pass; the clock check fails on the register skew of core_clk, 130.9 ps at
 SS against the specification's 89 ps, with the insertion at 582.3 ps
 inside its 600 ps limit (pending row clock_skew).
 
-`make gds` took 4 h 2 min and the whole `make signoff` @TOTAL@ on 15
+`make gds` took 4 h 2 min and the whole `make signoff` 5 h 23 min (exit 2 for the failed sign-off and clock check; largest resident size 48.97 GB by `/usr/bin/time`) on 15
 cores; the router peaked at 47.8 GB and needs swap beside this 47 GB
 machine (release_01, section 3).
 

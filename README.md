@@ -225,7 +225,9 @@ registers' own clock cells until they arrive by 585 ps (the
 specification's insertion limit is 600 ps), repairs setup under 3 ps with
 SLVT path cells, and repairs hold; FF and TT repair their own hold. For
 each hold endpoint under 1.5 ps it tries slower data-path cells, an
-earlier capture clock and a later launch clock. Every swap stays only
+earlier capture clock (an SRAM's own clock buffer too, since eco_07) and
+a later launch clock. At SS it also speeds the clock cells of port
+registers more than 30 ps after the mean clock arrival (eco_07). Every swap stays only
 where its endpoint gains and the session's setup and hold do not get
 worse. Drivers of nets over the slew limit go to SLVT at each corner
 where that clears the limit. A last SS session judges setup and hold

@@ -172,7 +172,8 @@ place stage then takes 6 minutes instead of 48. `build/` is a scratch
 folder. From a clean clone with an empty home folder, `.ci/run` took 17
 minutes 58 seconds at commit e4241a9, which runs the 144 random-start
 runs as well (15 minutes 52 seconds at b54d2c2), and passed in 19 minutes
-36 seconds at 8c4c351 at the lowest priority beside the release run.
+36 seconds at 8c4c351 at the lowest priority beside the release run, and
+in 18 minutes 32 seconds at d060485.
 
 Other targets:
 

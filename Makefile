@@ -77,7 +77,7 @@ CLOCK_GROUPS ?= 0
 
 cts: place
 	@printf 'clock groups %s\n' $(CLOCK_GROUPS) > $(BUILD)/cts.settings
-	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash $(BUILD)/cts.settings flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/cts_groups.tcl flow/cts_balance.tcl constraints/mtr_func.sdc,\
+	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/place.hash $(BUILD)/cts.settings flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/cts_groups.tcl flow/cts_balance.tcl flow/port_registers.tcl flow/scan_ends.tcl constraints/mtr_func.sdc,\
 	    MTR_CLOCK_GROUPS=$(CLOCK_GROUPS) $(OPENROAD) flow/cts.tcl)
 
 # The shift session buffers the reset synchronizers' D pins, whose hold

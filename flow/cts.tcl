@@ -331,6 +331,28 @@ lappend split_lines [format "worst clock pin slew at SS after the split: %.1f ps
 puts [lindex $split_lines end]
 
 # ============================================================================
+# Port registers near the mean arrival
+# ============================================================================
+
+# The sign-off's clocks check holds every register on a port path within
+# 44.45 ps of the mean arrival at every corner. The scan-chain ends that
+# arrive late behind the fitter's clock gates change place with a flop of
+# their chain nearby that arrives near the mean (flow/scan_ends.tcl; in
+# the trial on release_01's tree, 8 of 30 ends moved, 2 to 5 um, and the
+# latest port register went from 583.8 to 547.5 ps against a mean of
+# 510.5 ps), and the port registers that arrive more than 20 ps early get
+# a buffer of their own below their leaf (flow/port_registers.tcl, run
+# ports_01). The chain record for the scan shift check is written from the
+# database's chains.
+source flow/port_registers.tcl
+source flow/scan_ends.tcl
+lassign [scan_move_ends 16 15 20.0 40.0 {*stage_0*}] scan_end_lines scan_chains
+puts [join $scan_end_lines \n]
+scan_write_record $build/scan_chains.txt $scan_chains 15
+estimate_parasitics -placement
+set port_lines [delay_early_port_registers core_clk ss 20.0 BUFx2_ASAP7_75t_L 3 $func_sdc]
+
+# ============================================================================
 # Balance
 # ============================================================================
 
@@ -399,7 +421,7 @@ foreach inst [$block getInsts] {
 
 set lines [list "clock tree [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]" \
     "  cells $cells   clock buffers $buffers"]
-foreach line [concat $group_lines $sram_leaves $split_lines $balance_lines $tree_arrival $tree_slack $setup_slack $hold_slack $final_arrival $final_slack] {
+foreach line [concat $group_lines $sram_leaves $split_lines $scan_end_lines $port_lines $balance_lines $tree_arrival $tree_slack $setup_slack $hold_slack $final_arrival $final_slack] {
     lappend lines "  $line"
 }
 set record [open $out/runs.txt a]

@@ -378,6 +378,20 @@ if {$step eq "repair_ss"} {
     lappend lines [summary "after port register swaps"]
 }
 
+# The SDC's port delays count from the register that at_mean_arrival picks
+# when the SDC is read, and the clock and port passes above move the mean.
+# On release_01's route (commit 0162f5b) repair_ss left SS hold at +2.5 ps
+# in its session while a fresh session of check_ss read -0.2 ps on the same
+# database, so the SDC is read again here, as a fresh session and sign-off
+# read it, before setup and hold are repaired; the parasitics are read
+# again after it, since a load that an SDC sets after them is timed wrongly
+# until they are.
+if {$step eq "repair_ss"} {
+    read_constraints $sdc
+    read_spef $build/eco_swap.spef
+    lappend lines [summary "after the SDC read again"]
+}
+
 # ============================================================================
 # Setup at SS
 # ============================================================================
@@ -719,17 +733,29 @@ if {$step eq "check_ss"} {
         }
         close $handle
     }
+    # A swap is undone only if that mends SS setup or hold TNS; one whose
+    # undoing mends neither is made again and kept (on release_01's route
+    # check_ss undid all five FF swaps of a -0.2 ps SS hold that none of
+    # them had caused, and the FF miss of -2.8 ps came back).
+    set kept_again {}
     foreach entry [lreverse $made] {
         if {[worst max] >= $setup_floor && [hold_tns] >= $ss_hold_tns - 0.05} {
             break
         }
         lassign $entry inst_name old_master new_master
         set inst [$block findInst $inst_name]
+        set setup_before [worst max]
+        set tns_before   [hold_tns]
         swap $inst [[ord::get_db] findMaster $old_master]
-        lappend undone [format "  undone %-54s %s -> %s  (setup %.1f ps, hold TNS %.1f ps)" $inst_name \
-            $new_master $old_master [worst max] [hold_tns]]
+        if {[worst max] > $setup_before + 0.05 || [hold_tns] > $tns_before + 0.05} {
+            lappend undone [format "  undone %-54s %s -> %s  (setup %.1f ps, hold TNS %.1f ps)" $inst_name \
+                $new_master $old_master [worst max] [hold_tns]]
+        } else {
+            swap $inst [[ord::get_db] findMaster $new_master]
+            lappend kept_again [format "  kept   %-54s %s  (undoing it mended neither SS setup nor hold)" $inst_name $new_master]
+        }
     }
-    lappend lines [summary "after [llength $undone] undone of [llength $made]"]
+    lappend lines [summary "after [llength $undone] undone of [llength $made]"] {*}$kept_again
     if {[worst max] < $setup_floor} {
         lappend lines [format "SS setup %.1f ps stays under the floor of %.1f ps" [worst max] $setup_floor]
     }

@@ -16,7 +16,7 @@ gives the failing case, its severity, the fix that the specification now
 carries, the bench run or flow run that covers it, and its state. Bench
 runs are named by their plusargs (Testbench, section 2), and flow runs by
 their records in ``runs/``. Rows R1 to R11 come from the first review, C1 to
-C6 from the second, and D1 to D15 from the implementation runs.
+C6 from the second, and D1 to D16 from the implementation runs.
 
 A bench row is closed when its run passes. Every bench run named below
 passed in one ``make bench`` on commit bf517bc (Testbench, section 3). A
@@ -345,5 +345,21 @@ that carries the fix.
      - major
      - The macro's ``clk`` pin counts as a clock input; the SRAM's clock
        buffer to SLVT takes the endpoint to +1.6 ps at FF (eco_07).
-     - runs release_01 and eco_07
-     - open until a sign-off run on the eco_07 stage
+     - runs release_01, eco_07 and signoff_08
+     - closed (signoff_08: FF hold +1.6 ps, every path met in both modes
+       at every corner)
+   * - D16
+     - The eco stage's clock and port passes move the mean clock arrival,
+       from which the SDC's port delays count, but repair_ss went on
+       timing the port paths against the register that at_mean_arrival
+       had picked when the SDC was first read: it reported SS hold at
+       +2.5 ps where a fresh session read -0.2 ps, and check_ss then undid
+       all five FF swaps, none of which had caused it, so the FF miss of
+       -2.8 ps came back.
+     - major
+     - repair_ss reads the SDC and the parasitics again after those
+       passes (a -10.1 ps input path then showed and was mended), and
+       check_ss keeps a swap whose undoing mends neither SS setup nor
+       hold (commit db841ca).
+     - run signoff_08 (section 2) and sign-off slack in it
+     - closed (signoff_08: SS hold +7.6 ps, FF +1.6 ps)

@@ -230,4 +230,8 @@ eco_05      eco stage with one session a corner on route_05's database:
             the FF view now equals sign-off's (-2.47 ps), the hold target
             is applied, FF hold -2.5 to +1.6 ps with 13 clock swaps, SS
             setup unchanged; shift FF reads +1.9 ps (eco_05.rst)
+signoff_08  eco stage of db841ca (the SDC read again after the clock and port
+            passes) on release_01's route, and a whole sign-off: every path
+            met in both modes at every corner (FF hold +1.6 ps); port skew
+            48.2 ps at the result link's registers open (signoff_08.rst)
 ==========  =================================================================

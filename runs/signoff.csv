@@ -8,10 +8,10 @@ mtr,core_area_um2,61618
 mtr,die_area_um2,63827.2
 mtr,excepted_endpoints,320
 mtr,exceptions,12
-mtr,hold_slack_ns,-0.002844
+mtr,hold_slack_ns,0.001602
 mtr,max_delays_ns,0.889
 mtr,period_ns,0.889
-mtr,power_mw,68.228
+mtr,power_mw,68.2431
 mtr,setup_slack_ns,0.004825
 mtr,synth_cells,180896
 mtr,timed_endpoints,100038

@@ -32,8 +32,8 @@ What did not pass:
 - slack: one hold miss at FF, -2.8 ps in both modes at `wd_in[34]` of the
   even geometry RAM's macro. Setup is met in both modes at every corner
   and hold everywhere else. The eco stage did not try the macro's own
-  clock buffer; it does now, and on release_01's route it gives +1.6 ps
-  at FF (eco_07), not yet confirmed by a sign-off run.
+  clock buffer; it does now, and signoff_08 confirmed +1.6 ps at FF on
+  release_01's route (below).
 - clocks: the port skew of core_clk at SS, 51.2 ps against 44.45 ps, at 5
   of 94 port registers, all late scan-chain ends behind the fitter's slot
   clock gates (signoff_07 had missed on the early side on its layout).
@@ -42,6 +42,17 @@ What did not pass:
   had nothing under it, and the row is removed.
 - rebuilt: the committed Liberty models were still those of eco_06's
   layout. The models of release_01 are now committed.
+
+Since the release run, the eco stage reads the SDC again after its clock
+and port passes (commit `db841ca`, review row D16). On release_01's route
+with that eco stage, a whole sign-off run (signoff_08,
+runs/signoff_08.rst) met every path in both modes at every corner (setup
++4.8 ps at SS, hold +7.6 ps at SS, +5.3 ps at TT and +1.6 ps at FF) and
+passed 26 checks; the one command item open is the port skew, 48.2 ps at
+the result link's registers (pending row mtr:clocks), and the pending row
+of the old hold miss is removed, so the command's verdict on that layout
+would now be SIGNOFF OPEN. The layout of signoff_08 was built from commit
+`0162f5b` with flow/eco_swap.tcl of `db841ca`; it is not yet a release.
 
 The project's own checks on the same layout: the four-state reset check,
 the scan shift through 16 chains of 24,478 flops and its self-test, the
@@ -65,12 +76,12 @@ gave 180,569.
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +4.8 ps, TNS 0 (func); TT +83.2 ps, FF +114.5 ps | release_01 | met |
-| core_clk hold at SS and FF | +2.2 ps at SS, +3.3 ps at TT, -2.8 ps at FF at one SRAM input, both modes | release_01 | open |
+| core_clk hold at SS and FF | +2.2 ps at SS, +3.3 ps at TT, -2.8 ps at FF at one SRAM input, both modes (release_01); +7.6, +5.3 and +1.6 ps (signoff_08) | release_01, signoff_08 | open in release_01, met in signoff_08 |
 | fab_clk 2.5 ns setup at SS | no failing endpoint | release_01 | met |
 | Uncertainty 27/8 ps core, 75/8 ps fab | both SDCs pass the sdc check | release_01 | met |
 | Modes func and scan shift (100 MHz) | shift setup +421.8 ps at SS; shift hold as in function | release_01 | hold open |
 | hit_* 400 ps in and out | no failing endpoint | release_01 | met |
-| res_* 578 ps in and out | no failing endpoint; port skew of core_clk 51.2 ps against 44.45 ps (5 of 94 port registers) | release_01 | open |
+| res_* 578 ps in and out | no failing endpoint; port skew of core_clk 51.2 ps against 44.45 ps (5 of 94 port registers; 48.2 ps, 3 of 94, in signoff_08) | release_01, signoff_08 | open |
 | ahb_* 1.25 ns in and out | no failing endpoint | release_01 | met |
 | Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | release_01 | met |
 | Starting utilization 53% | 53.37% at the start, 55.8% final (project check) | release_01 | met |
@@ -91,8 +102,8 @@ mutants, the four-state reset check, the constraints by mode, the flow to
 GDS with a clean route and an eco stage, the release run from a clean
 checkout, and on its layout timing in both modes at every corner but one
 hold endpoint, routing, DRC, LVS, IR drop, electrical limits and clock
-slew, and the hand-off views with their checks. Open: the hold endpoint at
-the SRAM input (mended by eco_07, not yet signed off), the port skew of
+slew, and the hand-off views with their checks; after the release, the
+hold endpoint at the SRAM input (signoff_08). Open: the port skew of
 core_clk, the register skew of core_clk, the route of the buffer ECO,
 C1's slot limit, the router's memory (47.8 GB with swap, against the aim
 of 40 GB), and the merged stall registers.
@@ -204,6 +215,16 @@ the eco, finish and gds stages 14 minutes, and the whole sign-off run 51
 minutes at 12 cores. A route under 40 GB has not been found: the
 router's `detailed_route` has no setting of its batch size.
 
+The cts stage builds the tree, hangs the SRAM clock pins on it and gives
+slow clock pins a buffer of their own. Since commit `f03db15` it then
+moves each scan-chain end that arrives more than 20 ps from the mean at
+SS or FF to a flop of its chain within 40 um that arrives near the mean
+(flow/scan_ends.tcl; the chain record for the scan shift check is written
+from the traced chains), and gives each port register more than 20 ps
+early a buffer of its own below its leaf (flow/port_registers.tcl), since
+the sign-off holds every port register within 44.45 ps of the mean
+(route_08).
+
 The grt stage runs two sessions. The first (flow/shift_hold.tcl) reads
 the shift SDC on the tree's database: it puts buffers before the D pins of
 the two reset synchronizers' first stages, whose hold check exists in
@@ -228,12 +249,15 @@ SLVT path cells, and repairs hold; FF and TT repair their own hold. For
 each hold endpoint under 1.5 ps it tries slower data-path cells, an
 earlier capture clock (an SRAM's own clock buffer too, since eco_07) and
 a later launch clock. At SS it also speeds the clock cells of port
-registers more than 30 ps after the mean clock arrival (eco_07). Every swap stays only
+registers more than 30 ps after the mean clock arrival (eco_07), and then
+reads the SDC and parasitics again, since those passes move the mean from
+which the port delays count (signoff_08). Every swap stays only
 where its endpoint gains and the session's setup and hold do not get
 worse. Drivers of nets over the slew limit go to SLVT at each corner
 where that clears the limit. A last SS session judges setup and hold
 again and undoes FF and TT swaps, last first, until both stand where the
-SS repair left them. Report sessions of both modes at each corner follow.
+SS repair left them, keeping a swap whose undoing mends neither. Report
+sessions of both modes at each corner follow.
 The finish stage reads its database (route_07, eco_06).
 
 `make eco-route` is the older trial of a repair with new cells

@@ -16,7 +16,7 @@ gives the failing case, its severity, the fix that the specification now
 carries, the bench run or flow run that covers it, and its state. Bench
 runs are named by their plusargs (Testbench, section 2), and flow runs by
 their records in ``runs/``. Rows R1 to R11 come from the first review, C1 to
-C6 from the second, and D1 to D16 from the implementation runs.
+C6 from the second, and D1 to D18 from the implementation runs.
 
 A bench row is closed when its run passes. Every bench run named below
 passed in one ``make bench`` on commit bf517bc (Testbench, section 3). A
@@ -363,3 +363,33 @@ that carries the fix.
        hold (commit db841ca).
      - run signoff_08 (section 2) and sign-off slack in it
      - closed (signoff_08: SS hold +7.6 ps, FF +1.6 ps)
+   * - D17
+     - The sign-off holds every port register within 44.45 ps of the mean
+       clock arrival. The stitcher orders the scan chains before the tree
+       exists, and the chain ends that it picked behind the fitter's slot
+       and queue-entry clock gates arrived up to 51.2 ps late
+       (release_01); later the result link's registers were the latest
+       (48.2 ps, signoff_08).
+     - major
+     - The tree stage moves each chain end more than 20 ps from the mean
+       to a flop of its chain within 40 um that arrives near the mean, and
+       buffers early port registers (flow/scan_ends.tcl,
+       flow/port_registers.tcl, commit f03db15). On route_08's layout the
+       port registers measure +40.3 ps at SS, +35.9 ps at TT and +33.7 ps
+       at FF at the latest.
+     - runs release_01, ports_01, signoff_08 and route_08, sign-off clocks
+       in signoff_09 (route_08.rst, section 8)
+     - closed (signoff_09: port skew 40.3 ps, clocks 16 of 16)
+   * - D18
+     - route_08's layout has slew over the 320 ps limit at SS on a scan
+       link that crosses between two distant clock groups of chain 10
+       (386.7 ps) and at FF on a seeder net of high fanout and a scan
+       enable net (up to 325.6 ps). A threshold-flavor swap cannot shorten
+       a wire: neither the driver swap nor the wider pass (SLEW_WIDE=1,
+       eco_09) clears them.
+     - minor
+     - None yet: a buffer before the detailed route (slew margin for
+       these nets at global route) and short steps between clock groups
+       in the stitcher are the next changes.
+     - runs route_08 and eco_09, sign-off electrical in signoff_09 (open, as the stage's reports gave)
+     - open (pending row mtr:electrical)

@@ -234,4 +234,10 @@ signoff_08  eco stage of db841ca (the SDC read again after the clock and port
             passes) on release_01's route, and a whole sign-off: every path
             met in both modes at every corner (FF hold +1.6 ps); port skew
             48.2 ps at the result link's registers open (signoff_08.rst)
+route_08    scan-chain ends moved at the tree to flops near the mean arrival
+            (f03db15) through route (0 violations, router peak 47.7 GB),
+            the eco stage of db841ca, its wider slew pass (eco_09, none
+            cleared) and a whole sign-off (signoff_09): SIGNOFF OPEN, port
+            skew 40.3 ps and every path met, slew at SS and FF open
+            (route_08.rst)
 ==========  =================================================================

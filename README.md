@@ -12,14 +12,14 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of Release 1.0 (run release_01), 309.4 x 206.3 um, signal
-metals M2 (blue), M3 (green), M4 (red), M5 (orange), M6 (purple) and M7
-(light blue, with the power grid's M7 straps); the open boxes are the
-four hit-list and two geometry macros. The picture is generated from the
-GDS that release_01's sign-off read, by flow/route_picture.py (`make
-picture`).
+Routed layout of route_08, the latest layout (signed as SIGNOFF OPEN in
+signoff_09), 309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4
+(red), M5 (orange), M6 (purple) and M7 (light blue, with the power grid's
+M7 straps); the open boxes are the four hit-list and two geometry macros.
+The picture is generated from route_08's GDS by flow/route_picture.py
+(`make picture`).
 
-## Status: Release 1.0
+## Status: Release 1.0 and the latest layout
 
 Release 1.0 is the layout that `make signoff` built and judged from a
 clean checkout of commit `8c4c351` on an empty build folder, on a new
@@ -43,18 +43,27 @@ What did not pass:
 - rebuilt: the committed Liberty models were still those of eco_06's
   layout. The models of release_01 are now committed.
 
-Since the release run, the eco stage reads the SDC again after its clock
-and port passes (commit `db841ca`, review row D16). On release_01's route
-with that eco stage, a whole sign-off run (signoff_08,
-runs/signoff_08.rst) met every path in both modes at every corner (setup
-+4.8 ps at SS, hold +7.6 ps at SS, +5.3 ps at TT and +1.6 ps at FF) and
-passed 26 checks; the one command item open is the port skew, 48.2 ps at
-the result link's registers (pending row mtr:clocks), and the pending row
-of the old hold miss is removed, so the command's verdict on that layout
-would now be SIGNOFF OPEN. The layout of signoff_08 was built from commit
-`0162f5b` with flow/eco_swap.tcl of `db841ca`; it is not yet a release.
+**Latest layout: route_08, SIGNOFF OPEN (signoff_09).** After the
+release run, the eco stage reads the SDC again after its clock and port
+passes (commit `db841ca`, review row D16; on release_01's route, signoff_08
+met every path and left only the port skew open), and the tree stage moves
+late scan-chain ends to flops of their chain near the mean arrival and
+buffers early port registers (commit `f03db15`, D17). The layout that
+these build, route_08 (runs/route_08.rst), gave the block's first **SIGNOFF
+OPEN** in a whole sign-off run, signoff_09 at commit `7f31ccd`: 27 checks
+passed, among them clocks (port skew 40.3 ps against 44.45 ps), slack
+(every path met in both modes at every corner), DRC, LVS, routing, IR drop
+(1.90%) and power (68.23 mW at TT); the one open item is electrical: slew
+over 320 ps at 3 pins at SS (386.7 ps on a scan link that crosses between
+two clock groups) and 23 pins at FF (325.6 ps), pending row
+mtr:electrical. The block is **not signed off**. The project's clock check
+fails on register skew, 129.4 ps at SS against 89 ps (insertion 580.4 ps,
+pending row clock_skew); its other checks and the view checks pass. At
+this README's commit every flow stage's inputs equal route_08's, so
+`make gds` rebuilds that layout; Release 1.0 has not yet been remade from
+it (a release run takes about 5.5 hours).
 
-The project's own checks on the same layout: the four-state reset check,
+The project's own checks on release_01's layout: the four-state reset check,
 the scan shift through 16 chains of 24,478 flops and its self-test, the
 SLVT share (22.8%) and the utilization (53.37% at the start, 55.8% final)
 pass; the clock check fails on the register skew of core_clk, 130.9 ps at
@@ -73,40 +82,40 @@ The planned size is 180,000 cells: the specification's first estimate of
 50,000 was corrected after the first synthesis at 32 hit slots a layer
 gave 180,569.
 
-| Target (specification) | Measured | Run | State |
+| Target (specification) | release_01 (Release 1.0) | signoff_09 (route_08, latest) | State at signoff_09 |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | WNS +4.8 ps, TNS 0 (func); TT +83.2 ps, FF +114.5 ps | release_01 | met |
-| core_clk hold at SS and FF | +2.2 ps at SS, +3.3 ps at TT, -2.8 ps at FF at one SRAM input, both modes (release_01); +7.6, +5.3 and +1.6 ps (signoff_08) | release_01, signoff_08 | open in release_01, met in signoff_08 |
-| fab_clk 2.5 ns setup at SS | no failing endpoint | release_01 | met |
-| Uncertainty 27/8 ps core, 75/8 ps fab | both SDCs pass the sdc check | release_01 | met |
-| Modes func and scan shift (100 MHz) | shift setup +421.8 ps at SS; shift hold as in function | release_01 | hold open |
-| hit_* 400 ps in and out | no failing endpoint | release_01 | met |
-| res_* 578 ps in and out | no failing endpoint; port skew of core_clk 51.2 ps against 44.45 ps (5 of 94 port registers; 48.2 ps, 3 of 94, in signoff_08) | release_01, signoff_08 | open |
-| ahb_* 1.25 ns in and out | no failing endpoint | release_01 | met |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | release_01 | met |
-| Starting utilization 53% | 53.37% at the start, 55.8% final (project check) | release_01 | met |
-| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations, no open or short; DRC and LVS pass | release_01 | met |
-| Static IR drop within 3% per rail | 1.98% (13.9 mV) | release_01 | met |
-| SLVT at most 35% of cells | 22.8% (45,017 of 197,182 cells, project check) | release_01 | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized | release_01 | met |
-| Worst-case event every 1,100 cycles | 1,026 cycles | release_01 bench | met |
-| Extender stall share under 4% | 2.53% | release_01 bench | met |
-| Slew 0.32 ns | no pin over the limit in either mode at any corner | release_01 | met |
-| Clock slew 60 ps at TT | 37.5 ps worst (clocks check) | release_01 | met |
-| Clock skew and insertion (project limits 89 and 600 ps at SS) | 130.9 ps and 582.3 ps (project check on the extracted layout) | release_01 | skew open, insertion met |
-| Scan chains shift through | 16 chains, 24,478 flops on the final netlist (project check) | release_01 | met |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | +4.8 ps, TNS 0 (func); TT +83.2, FF +114.5 ps | +3.1 ps, TNS 0 (func); TT +79.8, FF +110.1 ps | met |
+| core_clk hold at SS and FF | +2.2 ps SS, +3.3 ps TT, -2.8 ps FF at one SRAM input | +2.2 ps SS, +3.2 ps TT, +1.4 ps FF, both modes | met |
+| fab_clk 2.5 ns setup at SS | no failing endpoint | no failing endpoint | met |
+| Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | sdc check passes | met |
+| Modes func and scan shift (100 MHz) | shift setup +421.8 ps at SS | shift setup +438.8 ps at SS, hold as in function | met |
+| hit_* 400 ps in and out | no failing endpoint | no failing endpoint | met |
+| res_* 578 ps in and out, port registers near the mean | port skew 51.2 ps against 44.45 ps (5 of 94 over) | port skew 40.3 ps (0 of 94 over) | met |
+| ahb_* 1.25 ns in and out | no failing endpoint | no failing endpoint | met |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | met |
+| Starting utilization 53% | 53.37% start, 55.8% final | 53.37% start, 55.8% final (project check) | met |
+| Signals M1 to M7, power M8 and M9 | 0 violations, DRC and LVS pass | routed on M2 to M7, 0 violations; DRC and LVS pass | met |
+| Static IR drop within 3% per rail | 1.98% | 1.90% (13.3 mV) | met |
+| SLVT at most 35% of cells | 22.8% | 22.8% (45,036 of 197,095 cells, project check) | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized | 180,896 synthesized, 197,095 placed | met |
+| Worst-case event every 1,100 cycles | 1,026 cycles | 1,026 cycles (bench) | met |
+| Extender stall share under 4% | 2.53% | 2.53% (bench) | met |
+| Slew 0.32 ns | no pin over the limit | 3 pins over at SS (386.7 ps), 23 at FF (325.6 ps), both modes | open |
+| Clock slew 60 ps at TT | 37.5 ps | 48.4 ps worst | met |
+| Clock skew and insertion (project limits 89 and 600 ps at SS) | 130.9 and 582.3 ps | 129.4 and 580.4 ps (project check) | skew open, insertion met |
+| Scan chains shift through | 16 chains, 24,478 flops | 16 chains, 24,478 flops (project check) | met |
 
 Closed: the specification, the reference model, the RTL of every unit with
 the C1 change, the testbench with the reset and port tests, coverage,
 mutants, the four-state reset check, the constraints by mode, the flow to
 GDS with a clean route and an eco stage, the release run from a clean
-checkout, and on its layout timing in both modes at every corner but one
-hold endpoint, routing, DRC, LVS, IR drop, electrical limits and clock
-slew, and the hand-off views with their checks; after the release, the
-hold endpoint at the SRAM input (signoff_08). Open: the port skew of
-core_clk, the register skew of core_clk, the route of the buffer ECO,
-C1's slot limit, the router's memory (47.8 GB with swap, against the aim
-of 40 GB), and the merged stall registers.
+checkout, the hand-off views with their checks, and on the latest layout
+(signoff_09) timing in both modes at every corner, the port window,
+routing, DRC, LVS, IR drop and clock slew. Open: the slew at SS and FF of
+route_08 (pending row mtr:electrical), the register skew of core_clk
+(clock_skew), Release 1.0 remade from the latest layout, the router's
+memory (47.7 GB with swap, against the aim of 40 GB), the route of the
+buffer ECO, C1's slot limit and the merged stall registers.
 
 ### Power
 

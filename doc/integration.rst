@@ -318,25 +318,22 @@ run release_01 the share was 22.8% (45,017 of 197,182 cells).
 ===============
 
 The block is handed off with the open items below, taken from the sign-off
-configuration's pending list (``signoff/pending``) after the release run
-release_01 (Release 1.0). Each stands with its figure until a layout
-closes it. Setup in both modes at every corner, routing, DRC, LVS,
-electrical limits and clock slew passed in that run.
+configuration's pending list (``signoff/pending``). Release 1.0
+(release_01) also missed one FF hold endpoint at an SRAM input and the port
+window of core_clk (51.2 ps against 44.45 ps); both are closed on the
+latest layout, route_08, whose sign-off run signoff_09 ended in SIGNOFF
+OPEN with every path met in both modes at every corner and the port
+registers within 40.3 ps of the mean. The figures below are route_08's.
 
 ============  =================================================================
 Item          Figure and effect on integration
 ============  =================================================================
-slack         Hold at FF -2.8 ps in both modes at one SRAM input of the
-              block (``wd_in[34]`` of the even geometry RAM). Internal to
-              the block; mended by the eco stage of eco_07, not yet signed
-              off.
-clocks        Port skew of core_clk at SS in function 51.2 ps against the
-              44.45 ps window, 5 of 94 port registers over; scan-chain ends
-              of the fitter arrive late (541.9 ps against the mean of
-              490.7 ps). The port budgets count from the mean, so the
-              chip's budgets at these registers' ports (scan_out) must
-              allow up to 7 ps more than the window gives.
-clock_skew    core_clk register spread 130.9 ps at SS against the project's
-              89 ps; insertion 582.3 ps meets its 600 ps. The chip's tree
+electrical    Slew over the 320 ps limit inside the block: 3 pins at SS
+              (386.7 ps on a scan link, 376.7 ps on a hit-list net) and 23
+              pins at FF (up to 325.6 ps on a seeder net and on the fit
+              queue gates' scan enable), both modes. No port is affected;
+              the timing of these paths is met at every corner.
+clock_skew    core_clk register spread 129.4 ps at SS against the project's
+              89 ps; insertion 580.4 ps meets its 600 ps. The chip's tree
               takes them from the Liberty models as they are.
 ============  =================================================================

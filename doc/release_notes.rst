@@ -83,3 +83,22 @@ needs swap beside a 47 GB machine (32 GB were added for release_01).
 
 ``make handoff`` builds the views and their checks alone, and ``make ci``
 is the continuous-integration subset (README).
+
+5 After Release 1.0
+===================
+
+Two runs after the release closed its two command misses on a new layout,
+which is not yet a release (runs/signoff_08.rst, runs/route_08.rst):
+
+- The eco stage reads the SDC again after its clock and port passes
+  (``db841ca``); on release_01's route the whole sign-off signoff_08 met
+  every path in both modes at every corner (FF hold +1.6 ps).
+- The tree stage moves late scan-chain ends to flops near the mean arrival
+  (``f03db15``); its layout route_08 gave SIGNOFF OPEN in signoff_09 (commit
+  ``7f31ccd``): 27 checks passed, port skew 40.3 ps, every path met; open is
+  the slew of that route at SS and FF (pending row mtr:electrical), and the
+  project's register skew (129.4 ps) stays open.
+
+Release 1.0 is to be remade from that layout by one ``make signoff`` from
+a clean checkout; until then its figures are release_01's.
+

@@ -388,8 +388,11 @@ that carries the fix.
        a wire: neither the driver swap nor the wider pass (SLEW_WIDE=1,
        eco_09) clears them.
      - minor
-     - None yet: a buffer before the detailed route (slew margin for
-       these nets at global route) and short steps between clock groups
-       in the stitcher are the next changes.
-     - runs route_08 and eco_09, sign-off electrical in signoff_09 (open, as the stage's reports gave)
+     - The global-route stage repairs slew with a margin of 25 (from
+       15) and again after its setup and hold repair (grt_06: the
+       estimate's spread against extraction on long nets reaches 1.45 at
+       the 99th percentile; 131 nets buffered, no pin over 240 ps on the
+       estimate). Not yet routed; short steps between clock groups in the
+       stitcher stay a further option.
+     - runs route_08 and eco_09, sign-off electrical in signoff_09 (open, as the stage's reports gave), grt_06 (global route only)
      - open (pending row mtr:electrical)

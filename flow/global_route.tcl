@@ -135,10 +135,14 @@ lappend lines {*}[report_slack "after global route"]
 # scan_en is released while the slew and load limits are repaired, because
 # repair_design leaves a net under case analysis alone and the routed
 # scan_en tree broke the slew limit at the clock gates' SE pins. The
-# margins cover the change to extracted parasitics, which left 19 to 26
-# pins a corner just over the 0.32 ns limit in signoff_02.
+# margins cover the change to extracted parasitics. A slew margin of 15
+# left 19 to 26 pins a corner just over the 0.32 ns limit in signoff_02,
+# and on route_08 a 112 um scan link at 265 ps here read 387 ps once
+# extracted: its wire capacitance rose from 18.9 to 27.6 fF, and on nets
+# over 30 um the extracted to estimated ratio is 1.37 to 1.45 at its 99th
+# percentile (grt_06). A margin of 25 buffers such nets here.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -156,6 +160,15 @@ lappend lines {*}[report_slack "after setup repair"]
 # endpoints under 16 ps on placement parasitics, mostly scan-in pins).
 repair_timing -hold -hold_margin 10 -verbose
 lappend lines {*}[report_slack "after hold repair"]
+
+# Setup and hold repair move and add cells after the slew pass above, and
+# left three nets over its target in grt_06: a second pass with the same
+# margins follows them.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+lappend lines {*}[report_slack "after second slew pass"]
 
 global_route -start_incremental
 detailed_placement

@@ -240,4 +240,8 @@ route_08    scan-chain ends moved at the tree to flops near the mean arrival
             cleared) and a whole sign-off (signoff_09): SIGNOFF OPEN, port
             skew 40.3 ps and every path met, slew at SS and FF open
             (route_08.rst)
+grt_06      slew margin 25 and a second slew pass at global route on
+            route_08's tree: 131 nets buffered, no pin over 240 ps on the
+            estimate, SS setup +0.9 ps, no overflow; estimate against
+            extraction of route_08 by net length; not routed (grt_06.rst)
 ==========  =================================================================

@@ -59,9 +59,11 @@ two clock groups) and 23 pins at FF (325.6 ps), pending row
 mtr:electrical. The block is **not signed off**. The project's clock check
 fails on register skew, 129.4 ps at SS against 89 ps (insertion 580.4 ps,
 pending row clock_skew); its other checks and the view checks pass. At
-this README's commit every flow stage's inputs equal route_08's, so
-`make gds` rebuilds that layout; Release 1.0 has not yet been remade from
-it (a release run takes about 5.5 hours).
+commit `b578fca` every flow stage's inputs equal route_08's; from the
+commit of run grt_06 on, the global-route stage repairs slew with a
+margin of 25 and again after its timing repair (runs/grt_06.rst), which
+is not yet routed. Release 1.0 has not yet been remade from route_08's
+layout (a release run takes about 5.5 hours).
 
 The project's own checks on release_01's layout: the four-state reset check,
 the scan shift through 16 chains of 24,478 flops and its self-test, the

@@ -82,8 +82,10 @@ proc clock_measure {clock} {
 # One round: the port registers of clock that arrive more than target_ps
 # before the mean at the scene get a buffer of master_name, one for each
 # clock net, beside their centroid. Returns the report lines and the number
-# of buffers added.
-proc delay_port_round {clock scene target_ps master_name round} {
+# of buffers added. With group "all" every register of the clock is taken
+# (the trial of flow/early_registers_trial.tcl, run cts_07), and the new
+# cells and nets are named after the group.
+proc delay_port_round {clock scene target_ps master_name round {group port}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -94,9 +96,17 @@ proc delay_port_round {clock scene target_ps master_name round} {
         error "no arrival at scene $scene (scenes: [dict keys $means])"
     }
     set mean      [sta::time_sta_ui [dict get $means $scene]]
-    set registers [port_register_pins $by_instance]
+    if {$group eq "port"} {
+        set registers [port_register_pins $by_instance]
+        set label "port registers"
+    } elseif {$group eq "all"} {
+        set registers $by_instance
+        set label "registers"
+    } else {
+        error "group is '$group', not port or all"
+    }
     if {![dict size $registers]} {
-        error "no register of $clock on a port path"
+        error "no register of $clock in group $group"
     }
 
     set moves  [dict create]
@@ -123,8 +133,8 @@ proc delay_port_round {clock scene target_ps master_name round} {
         }
         dict lappend moves [[$iterm getNet] getName] [list $iterm $arrival]
     }
-    set lines [list [format "round %d: %d port registers of %s at %s, mean of all registers %.1f ps, port registers %.1f to %.1f ps, %d nets with registers over %.1f ps early, %d registers as late (left)" \
-        $round [dict size $registers] $clock $scene $mean $lowest $highest [dict size $moves] $target_ps $late]]
+    set lines [list [format "round %d: %d %s of %s at %s, mean of all registers %.1f ps, %s %.1f to %.1f ps, %d nets with registers over %.1f ps early, %d registers as late (left)" \
+        $round [dict size $registers] $label $clock $scene $mean $label $lowest $highest [dict size $moves] $target_ps $late]]
 
     set index 0
     dict for {net_name entries} $moves {
@@ -138,8 +148,11 @@ proc delay_port_round {clock scene target_ps master_name round} {
         }
         set x [expr {$sum_x / [llength $entries]}]
         set y [expr {$sum_y / [llength $entries]}]
-        set buffer [odb::dbInst_create $block $master "clkbuf_port_${round}_$index"]
-        set split  [odb::dbNet_create $block "clknet_port_${round}_$index"]
+        set buffer [odb::dbInst_create $block $master "clkbuf_${group}_${round}_$index"]
+        set split  [odb::dbNet_create $block "clknet_${group}_${round}_$index"]
+        if {$buffer eq "NULL" || $split eq "NULL"} {
+            error "clkbuf_${group}_${round}_$index or its net exists already"
+        }
         $split setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $split
@@ -163,16 +176,16 @@ proc delay_port_round {clock scene target_ps master_name round} {
 # Rounds until no port register is more than target_ps early, up to
 # max_rounds. The SDC is read again after each round, since the timing
 # graph takes in new clock buffers only then (their slews read 0 before).
-proc delay_early_port_registers {clock scene target_ps master_name max_rounds sdc} {
+proc delay_early_port_registers {clock scene target_ps master_name max_rounds sdc {group port}} {
     set lines {}
     for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         if {$round > $max_rounds} {
             # A last measure only, to report what is left
-            lassign [delay_port_round $clock $scene 1.0e9 $master_name $round] round_lines added
+            lassign [delay_port_round $clock $scene 1.0e9 $master_name $round $group] round_lines added
             lappend lines [lindex $round_lines 0]
             break
         }
-        lassign [delay_port_round $clock $scene $target_ps $master_name $round] round_lines added
+        lassign [delay_port_round $clock $scene $target_ps $master_name $round $group] round_lines added
         lappend lines {*}$round_lines
         if {$added == 0} {
             break

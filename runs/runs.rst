@@ -244,4 +244,9 @@ grt_06      slew margin 25 and a second slew pass at global route on
             route_08's tree: 131 nets buffered, no pin over 240 ps on the
             estimate, SS setup +0.9 ps, no overflow; estimate against
             extraction of route_08 by net length; not routed (grt_06.rst)
+cts_07      every register of core_clk more than 25 ps before the mean
+            moved onto a buffer below its leaf (flow/early_registers_trial.tcl)
+            on route_08's tree: 658 buffers, spread 146.2 to 104.3 ps at SS
+            on placement parasitics, late side unchanged; a trial, not in
+            the flow (cts_07.rst)
 ==========  =================================================================

@@ -345,9 +345,9 @@ that carries the fix.
      - major
      - The macro's ``clk`` pin counts as a clock input; the SRAM's clock
        buffer to SLVT takes the endpoint to +1.6 ps at FF (eco_07).
-     - runs release_01, eco_07 and signoff_08
-     - closed (signoff_08: FF hold +1.6 ps, every path met in both modes
-       at every corner)
+     - runs release_01, eco_07, signoff_08 and release_02
+     - closed (signoff_08: FF hold +1.6 ps; release_02: +1.4 ps, every
+       path met in both modes at every corner)
    * - D16
      - The eco stage's clock and port passes move the mean clock arrival,
        from which the SDC's port delays count, but repair_ss went on
@@ -378,8 +378,9 @@ that carries the fix.
        port registers measure +40.3 ps at SS, +35.9 ps at TT and +33.7 ps
        at FF at the latest.
      - runs release_01, ports_01, signoff_08 and route_08, sign-off clocks
-       in signoff_09 (route_08.rst, section 8)
-     - closed (signoff_09: port skew 40.3 ps, clocks 16 of 16)
+       in signoff_09 (route_08.rst, section 8) and in release_02
+     - closed (signoff_09 and release_02: port skew 40.3 ps, clocks 16 of
+       16)
    * - D18
      - route_08's layout has slew over the 320 ps limit at SS on a scan
        link that crosses between two distant clock groups of chain 10
@@ -394,5 +395,5 @@ that carries the fix.
        the 99th percentile; 131 nets buffered, no pin over 240 ps on the
        estimate). Not yet routed; short steps between clock groups in the
        stitcher stay a further option.
-     - runs route_08 and eco_09, sign-off electrical in signoff_09 (open, as the stage's reports gave), grt_06 (global route only)
+     - runs route_08 and eco_09, sign-off electrical in signoff_09 and in the release run release_02 (open, as the stage's reports gave), grt_06 (global route only)
      - open (pending row mtr:electrical)

@@ -124,18 +124,18 @@ pin, and belong to those runs only.
 ==========  ===================  ===========  =================  ===========
 Run         Parasitics           Clock        Register arrival   Spread
 ==========  ===================  ===========  =================  ===========
-release_01  extracted, release   core_clk     451.4 to 582.3 ps  130.9 ps
-                                              (mean 523.3 ps)
-release_01  extracted, release   core_clk     531.4 to 546.2 ps  14.8 ps
+release_02  extracted, release   core_clk     451.0 to 580.4 ps  129.4 ps
+                                              (mean 519.8 ps)
+release_02  extracted, release   core_clk     527.7 to 536.9 ps  9.2 ps
                                  SRAM pins
-release_01  extracted, release   fab_clk      108.2 to 116.8 ps  8.6 ps
-                                              (mean 112.6 ps)
+release_02  extracted, release   fab_clk      109.5 to 118.0 ps  8.5 ps
+                                              (mean 113.8 ps)
 ==========  ===================  ===========  =================  ===========
 
 The spread is larger than the project's own limit of 89 ps at SS, because
 the branches behind the 317 clock gates arrive after the free ones (section
 10); the latest register is inside the 600 ps limit. The figures are the
-project's clock check on release_01's extracted layout. The Liberty
+project's clock check on release_02's extracted layout (Release 1.0). The Liberty
 models carry the shortest and longest tree path of each clock (Hand-off
 Views, section 5), and those of the signed-off layout replace this table.
 
@@ -295,12 +295,12 @@ fakeram7_64x256   4      3 mW                       12 mW
 fakeram_256x64    2      2 mW                       4 mW
 ================  =====  =========================  ===========
 
-In the release run release_01 the block drew 68.23 mW at TT on the
-workload, and the static drop was 1.26% on VDD and 1.98% on VSS against the
+In the release run release_02 the block drew 68.23 mW at TT on the
+workload, and the static drop was 1.25% on VDD and 1.90% on VSS against the
 specification's limit of 3% per rail. That limit is shared with the chip
 level, because the drops of the chip's grid, bumps and package add to the
-block's own. The chip level may therefore add at most 1.74% on VDD and
-1.02% on VSS by the release_01 figures, and VSS is the tighter rail. Should
+block's own. The chip level may therefore add at most 1.75% on VDD and
+1.10% on VSS by the release_02 figures, and VSS is the tighter rail. Should
 the chip need a larger share, the block's straps over the macro cluster are
 the first to widen. The block's figures hold only for feeds at the bump
 positions above, and a chip with another bump array must run the block's IR
@@ -312,18 +312,18 @@ check again with its own points.
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
 The specification allows SLVT on at most 35% of the cells. In the release
-run release_01 the share was 22.8% (45,017 of 197,182 cells).
+run release_02 the share was 22.8% (45,036 of 197,095 cells).
 
 10 Known Misses
 ===============
 
 The block is handed off with the open items below, taken from the sign-off
 configuration's pending list (``signoff/pending``). Release 1.0
-(release_01) also missed one FF hold endpoint at an SRAM input and the port
-window of core_clk (51.2 ps against 44.45 ps); both are closed on the
-latest layout, route_08, whose sign-off run signoff_09 ended in SIGNOFF
-OPEN with every path met in both modes at every corner and the port
-registers within 40.3 ps of the mean. The figures below are route_08's.
+(release_02, commit ``b578fca``) ended in SIGNOFF OPEN with every path
+met in both modes at every corner and the port registers within 40.3 ps
+of the mean; the first release run, release_01, had also missed one FF
+hold endpoint at an SRAM input and the port window of core_clk, which
+later commits closed. The figures below are release_02's.
 
 ============  =================================================================
 Item          Figure and effect on integration

@@ -11,10 +11,12 @@ MTR MIP-Track Rejector: Release 1.0 Notes
 =========
 
 Release 1.0 of the MIP-track rejector is the layout that ``make signoff``
-built and judged from a clean checkout of commit ``8c4c351`` on an empty
-build folder, in the release run ``release_01`` (runs/release_01.rst). Its
-verdict is **SIGNOFF FAIL**: the block is not signed off, and its misses are
-listed in section 3 and in ``signoff/pending``.
+built and judged from a clean checkout of commit ``b578fca`` on an empty
+build folder, in the release run ``release_02`` (runs/release_02.rst). Its
+verdict is **SIGNOFF OPEN**: the block is not signed off, and its open
+items are listed in section 3 and in ``signoff/pending``. It replaces the
+first release run, ``release_01`` at commit ``8c4c351`` (SIGNOFF FAIL,
+runs/release_01.rst), whose misses later commits closed (section 5).
 
 2 Contents
 ==========
@@ -43,27 +45,29 @@ listed in section 3 and in ``signoff/pending``.
 3 Verdict and Open Rows
 =======================
 
-The whole ``signoff run`` of release_01 (all checks, both modes, SS, TT
-and FF) ended in SIGNOFF FAIL with 24 checks passed. What did not pass:
+The whole ``signoff run`` of release_02 (all checks, both modes, SS, TT
+and FF) ended::
 
-- slack: hold at FF -2.8 ps in both modes at one endpoint, ``wd_in[34]``
-  of the even geometry RAM's macro. Setup is met in both modes at every
-  corner (+4.8 ps at SS in function) and hold everywhere else (+2.2 ps at
-  SS, +3.3 ps at TT). The eco stage now mends it (eco_07, +1.6 ps at FF),
-  which a sign-off run has not yet confirmed. Pending row mtr:slack.
-- clocks: port skew of core_clk at SS, 51.2 ps against 44.45 ps, at 5 of
-  94 port registers, all late scan-chain ends behind the fitter's clock
-  gates. Pending row mtr:clocks, with three attempts.
-- electrical: no pin breaks a limit; the check failed only because its
-  pending row had nothing left under it, and the row is removed.
-- rebuilt: the committed Liberty models were those of the earlier layout
-  (eco_06); the models of release_01 are committed with this release.
+  SIGNOFF OPEN mtr (not signed off): 27 passed; open: electrical; not
+  applicable: lock, frozen, antenna, levels, faults, record
 
-DRC, LVS, routing, IR drop (2.0%), power (68.23 mW at TT), equivalence,
-gate-level simulation, bench, coverage, mutants, crossings and the other
-checks pass. The project's own clock check reads the core_clk register
-skew at SS against the specification's 89 ps, which stays open (pending
-row clock_skew); runs/release_01.rst gives every figure.
+What is open:
+
+- electrical (pending row mtr:electrical): slew over the 320 ps limit
+  at 3 pins at SS (386.7 ps at the seeder's scan input on a 112 um
+  scan link between two clock groups of chain 10) and 23 pins at FF (325.6
+  ps on a seeder net of high fanout and the fit queue gates' scan enable),
+  in both modes. The timing of these paths is met at every corner.
+- The project's clock check: register skew of core_clk 129.4 ps at SS
+  against the specification's 89 ps; insertion 580.4 ps inside 600 ps
+  (pending row clock_skew).
+
+Every path is met in both modes at every corner (function setup SS / TT /
+FF +3.1 / +79.8 / +110.1 ps, hold +2.2 / +3.2 / +1.4 ps), the port registers of core_clk lie
+within 40.3 ps of the mean against 44.45 ps, and DRC, LVS, routing,
+IR drop (1.90%), power (68.23 mW at TT), equivalence, gate-level simulation,
+bench, coverage, mutants, crossings, the committed views and the other
+checks pass; runs/release_02.rst gives every figure.
 
 4 Rebuilding
 ============
@@ -77,28 +81,31 @@ and ``$PYTHON_EXE`` with the klayout module, and jemalloc
     ln -s /a/scratch/folder build    # optional: the build folder is large
     make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_THREADS=12
 
-The release run took 4 h 2 min for ``make gds`` and 5 h 23 min (exit status 2, for the failed sign-off and clock check) for the whole
-``make signoff`` on 15 cores, with a router peak of 47.8 GB. The route
-needs swap beside a 47 GB machine (32 GB were added for release_01).
+The release run took 3 h 51 min for ``make gds`` and 5 h 6 min for the whole
+``make signoff`` on 15 cores (exit status 2, for the project's clock check; the sign-off run itself ended with exit 0), with a router
+peak of 47.8 GB. The route needs swap beside a 47 GB machine (32 GB were
+added for release_01).
 
 ``make handoff`` builds the views and their checks alone, and ``make ci``
 is the continuous-integration subset (README).
 
-5 After Release 1.0
-===================
+5 Before and After Release 1.0
+==============================
 
-Two runs after the release closed its two command misses on a new layout,
-which is not yet a release (runs/signoff_08.rst, runs/route_08.rst):
+Between the first release run and this one, two changes closed its
+command misses, and their layout route_08 (runs/route_08.rst, sign-off
+signoff_09) is the layout that release_02 rebuilt:
 
 - The eco stage reads the SDC again after its clock and port passes
-  (``db841ca``); on release_01's route the whole sign-off signoff_08 met
-  every path in both modes at every corner (FF hold +1.6 ps).
+  (``db841ca``) and takes the SRAM clock pin as a clock input, which closed
+  the FF hold miss at the SRAM input (signoff_08).
 - The tree stage moves late scan-chain ends to flops near the mean arrival
-  (``f03db15``); its layout route_08 gave SIGNOFF OPEN in signoff_09 (commit
-  ``7f31ccd``): 27 checks passed, port skew 40.3 ps, every path met; open is
-  the slew of that route at SS and FF (pending row mtr:electrical), and the
-  project's register skew (129.4 ps) stays open.
+  (``f03db15``), which closed the port window.
 
-Release 1.0 is to be remade from that layout by one ``make signoff`` from
-a clean checkout; until then its figures are release_01's.
-
+After the release, the global-route stage repairs slew with a margin of
+25% and again after its timing repair (``6fc68d4``, run grt_06), aimed at
+the open slew, and a trial puts every early register of core_clk on a
+buffer below its leaf (``b376687``, run cts_07, not in the flow), aimed at
+the register skew. Neither is in a routed layout yet, so ``make gds`` at
+a later commit does not rebuild Release 1.0; a clean checkout of
+``b578fca`` does.

@@ -240,6 +240,10 @@ route_08    scan-chain ends moved at the tree to flops near the mean arrival
             cleared) and a whole sign-off (signoff_09): SIGNOFF OPEN, port
             skew 40.3 ps and every path met, slew at SS and FF open
             (route_08.rst)
+release_02  Release 1.0: make signoff from a clean checkout of b578fca
+            (route_08's stage inputs), make gds 3 h 51 min, router peak
+            47.8 GB; the same layout as route_08 (equal final DEF); SIGNOFF
+            OPEN, open: slew at SS and FF (release_02.rst)
 grt_06      slew margin 25 and a second slew pass at global route on
             route_08's tree: 131 nets buffered, no pin over 240 ps on the
             estimate, SS setup +0.9 ps, no overflow; estimate against

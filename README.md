@@ -12,69 +12,59 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of route_08, the latest layout (signed as SIGNOFF OPEN in
-signoff_09), 309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4
-(red), M5 (orange), M6 (purple) and M7 (light blue, with the power grid's
-M7 straps); the open boxes are the four hit-list and two geometry macros.
-The picture is generated from route_08's GDS by flow/route_picture.py
+Routed layout of Release 1.0 (run release_02, commit `b578fca`),
+309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
+(orange), M6 (purple) and M7 (light blue, with the power grid's M7
+straps); the open boxes are the four hit-list and two geometry macros.
+The picture is generated from release_02's GDS by flow/route_picture.py
 (`make picture`).
 
-## Status: Release 1.0 and the latest layout
+## Status: Release 1.0
 
 Release 1.0 is the layout that `make signoff` built and judged from a
-clean checkout of commit `8c4c351` on an empty build folder, on a new
-machine (run release_01, runs/release_01.rst; doc/release_notes.rst). Its
-verdict is **SIGNOFF FAIL**: the block is **not signed off**. The whole
-`signoff run` passed 24 checks, among them DRC, LVS, routing, IR drop,
-power, equivalence, gate-level simulation, bench, coverage and mutants.
-What did not pass:
+clean checkout of commit `b578fca` on an empty build folder (run
+release_02, runs/release_02.rst; doc/release_notes.rst). Its verdict is
+**SIGNOFF OPEN**: the block is **not signed off**. The whole `signoff
+run` passed 27 checks, among them clocks (port skew 40.3 ps against
+44.45 ps), slack (every path met in both modes at every corner), DRC,
+LVS, routing, IR drop (1.90%), power (68.23 mW at TT), equivalence,
+gate-level simulation, bench, coverage and mutants. The one open item is
+electrical: slew over the 320 ps limit at 3 pins at SS (386.7 ps on a
+scan link that crosses between two clock groups) and 23 pins at FF
+(325.6 ps on a seeder net of high fanout), pending row mtr:electrical.
+The project's clock check fails on the register skew of core_clk,
+129.4 ps at SS against 89 ps (insertion 580.4 ps inside 600 ps, pending row
+clock_skew); its other checks and the view checks pass.
 
-- slack: one hold miss at FF, -2.8 ps in both modes at `wd_in[34]` of the
-  even geometry RAM's macro. Setup is met in both modes at every corner
-  and hold everywhere else. The eco stage did not try the macro's own
-  clock buffer; it does now, and signoff_08 confirmed +1.6 ps at FF on
-  release_01's route (below).
-- clocks: the port skew of core_clk at SS, 51.2 ps against 44.45 ps, at 5
-  of 94 port registers, all late scan-chain ends behind the fitter's slot
-  clock gates (signoff_07 had missed on the early side on its layout).
-- electrical: nothing breaks a limit on this layout (the scan enable slew
-  of signoff_07 is gone); the check failed only because its pending row
-  had nothing under it, and the row is removed.
-- rebuilt: the committed Liberty models were still those of eco_06's
-  layout. The models of release_01 are now committed.
+The release repeats route_08 (runs/route_08.rst, judged in signoff_09
+at commit `7f31ccd`) stage by stage: the same global-route slack, the
+same router violations in each iteration and a final DEF equal to route_08's. Release 1.0 replaces
+the first release run, release_01 at commit `8c4c351` (SIGNOFF FAIL: an
+FF hold miss of -2.8 ps at an SRAM input, port skew 51.2 ps, and Liberty
+models of an older layout; runs/release_01.rst), whose misses the eco
+stage of `db841ca` and the tree stage of `f03db15` closed.
 
-**Latest layout: route_08, SIGNOFF OPEN (signoff_09).** After the
-release run, the eco stage reads the SDC again after its clock and port
-passes (commit `db841ca`, review row D16; on release_01's route, signoff_08
-met every path and left only the port skew open), and the tree stage moves
-late scan-chain ends to flops of their chain near the mean arrival and
-buffers early port registers (commit `f03db15`, D17). The layout that
-these build, route_08 (runs/route_08.rst), gave the block's first **SIGNOFF
-OPEN** in a whole sign-off run, signoff_09 at commit `7f31ccd`: 27 checks
-passed, among them clocks (port skew 40.3 ps against 44.45 ps), slack
-(every path met in both modes at every corner), DRC, LVS, routing, IR drop
-(1.90%) and power (68.23 mW at TT); the one open item is electrical: slew
-over 320 ps at 3 pins at SS (386.7 ps on a scan link that crosses between
-two clock groups) and 23 pins at FF (325.6 ps), pending row
-mtr:electrical. The block is **not signed off**. The project's clock check
-fails on register skew, 129.4 ps at SS against 89 ps (insertion 580.4 ps,
-pending row clock_skew); its other checks and the view checks pass. At
-commit `b578fca` every flow stage's inputs equal route_08's; from the
-commit of run grt_06 on, the global-route stage repairs slew with a
-margin of 25 and again after its timing repair (runs/grt_06.rst), which
-is not yet routed. Release 1.0 has not yet been remade from route_08's
-layout (a release run takes about 5.5 hours).
+After the release, two changes that no routed layout has yet are in the
+flow or beside it: the global-route stage repairs slew with a margin of
+25% and again after its timing repair (commit `6fc68d4`, run grt_06: on
+route_08's tree no pin over 240 ps on the estimate), and a trial puts
+every early register of core_clk on a buffer below its leaf (commit
+`b376687`, run cts_07, not in the flow: spread 146.2 to 104.3 ps at SS
+on placement parasitics). At this README's commit `make gds` therefore
+runs again from the tree stage and does not rebuild Release 1.0; a clean
+checkout of `b578fca` does.
 
-The project's own checks on release_01's layout: the four-state reset check,
+The project's own checks on release_02's layout: the four-state reset check,
 the scan shift through 16 chains of 24,478 flops and its self-test, the
 SLVT share (22.8%) and the utilization (53.37% at the start, 55.8% final)
-pass; the clock check fails on the register skew of core_clk, 130.9 ps at
-SS against the specification's 89 ps, with the insertion at 582.3 ps
+pass; the clock check fails on the register skew of core_clk, 129.4 ps at
+SS against the specification's 89 ps, with the insertion at 580.4 ps
 inside its 600 ps limit (pending row clock_skew).
 
-`make gds` took 4 h 2 min and the whole `make signoff` 5 h 23 min (exit 2 for the failed sign-off and clock check; largest resident size 48.97 GB by `/usr/bin/time`) on 15
-cores; the router peaked at 47.8 GB and needs swap beside this 47 GB
-machine (release_01, section 3).
+`make gds` took 3 h 51 min and the whole `make signoff` 5 h 6 min (exit
+2 for the failed clock check; largest resident size 48.95 GB by `/usr/bin/time`) on 15 cores; the
+router peaked at 47.8 GB and needs swap beside this 47 GB machine
+(release_02, section 3).
 
 The RTL was frozen at commit `785633c`, and the outline with it (die
 309.42 x 206.28 um, core 305.10 x 201.96 um), with the C1 change of the
@@ -84,68 +74,70 @@ The planned size is 180,000 cells: the specification's first estimate of
 50,000 was corrected after the first synthesis at 32 hit slots a layer
 gave 180,569.
 
-| Target (specification) | release_01 (Release 1.0) | signoff_09 (route_08, latest) | State at signoff_09 |
-|---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | +4.8 ps, TNS 0 (func); TT +83.2, FF +114.5 ps | +3.1 ps, TNS 0 (func); TT +79.8, FF +110.1 ps | met |
-| core_clk hold at SS and FF | +2.2 ps SS, +3.3 ps TT, -2.8 ps FF at one SRAM input | +2.2 ps SS, +3.2 ps TT, +1.4 ps FF, both modes | met |
-| fab_clk 2.5 ns setup at SS | no failing endpoint | no failing endpoint | met |
-| Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | sdc check passes | met |
-| Modes func and scan shift (100 MHz) | shift setup +421.8 ps at SS | shift setup +438.8 ps at SS, hold as in function | met |
-| hit_* 400 ps in and out | no failing endpoint | no failing endpoint | met |
-| res_* 578 ps in and out, port registers near the mean | port skew 51.2 ps against 44.45 ps (5 of 94 over) | port skew 40.3 ps (0 of 94 over) | met |
-| ahb_* 1.25 ns in and out | no failing endpoint | no failing endpoint | met |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | met |
-| Starting utilization 53% | 53.37% start, 55.8% final | 53.37% start, 55.8% final (project check) | met |
-| Signals M1 to M7, power M8 and M9 | 0 violations, DRC and LVS pass | routed on M2 to M7, 0 violations; DRC and LVS pass | met |
-| Static IR drop within 3% per rail | 1.98% | 1.90% (13.3 mV) | met |
-| SLVT at most 35% of cells | 22.8% | 22.8% (45,036 of 197,095 cells, project check) | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized | 180,896 synthesized, 197,095 placed | met |
-| Worst-case event every 1,100 cycles | 1,026 cycles | 1,026 cycles (bench) | met |
-| Extender stall share under 4% | 2.53% | 2.53% (bench) | met |
-| Slew 0.32 ns | no pin over the limit | 3 pins over at SS (386.7 ps), 23 at FF (325.6 ps), both modes | open |
-| Clock slew 60 ps at TT | 37.5 ps | 48.4 ps worst | met |
-| Clock skew and insertion (project limits 89 and 600 ps at SS) | 130.9 and 582.3 ps | 129.4 and 580.4 ps (project check) | skew open, insertion met |
-| Scan chains shift through | 16 chains, 24,478 flops | 16 chains, 24,478 flops (project check) | met |
+| Target (specification) | Release 1.0 (release_02, commit `b578fca`) | State |
+|---|---|---|
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | +3.1 ps, TNS 0 (func); TT +79.8, FF +110.1 ps | met |
+| core_clk hold at SS and FF | +2.2 ps SS, +3.2 ps TT, +1.4 ps FF, both modes | met |
+| fab_clk 2.5 ns setup at SS | no failing endpoint | met |
+| Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | met |
+| Modes func and scan shift (100 MHz) | shift setup +438.8 ps at SS, hold as in function | met |
+| hit_* 400 ps in and out | no failing endpoint | met |
+| res_* 578 ps in and out, port registers near the mean | port skew 40.3 ps (0 of 94 over) | met |
+| ahb_* 1.25 ns in and out | no failing endpoint | met |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | met |
+| Starting utilization 53% | 53.37% start, 55.8% final (project check) | met |
+| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations; DRC and LVS pass | met |
+| Static IR drop within 3% per rail | 1.90% (13.3 mV) | met |
+| SLVT at most 35% of cells | 22.8% (45,036 of 197,095 cells, project check) | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized, 197,095 placed | met |
+| Worst-case event every 1,100 cycles | 1,026 cycles (bench) | met |
+| Extender stall share under 4% | 2.53% (bench) | met |
+| Slew 0.32 ns | 3 pins over at SS (386.7 ps), 23 at FF (325.6 ps), both modes | open |
+| Clock slew 60 ps at TT | 48.4 ps worst | met |
+| Clock skew and insertion (project limits 89 and 600 ps at SS) | 129.4 and 580.4 ps (project check) | skew open, insertion met |
+| Scan chains shift through | 16 chains, 24,478 flops (project check) | met |
 
 Closed: the specification, the reference model, the RTL of every unit with
 the C1 change, the testbench with the reset and port tests, coverage,
 mutants, the four-state reset check, the constraints by mode, the flow to
 GDS with a clean route and an eco stage, the release run from a clean
-checkout, the hand-off views with their checks, and on the latest layout
-(signoff_09) timing in both modes at every corner, the port window,
-routing, DRC, LVS, IR drop and clock slew. Open: the slew at SS and FF of
-route_08 (pending row mtr:electrical), the register skew of core_clk
-(clock_skew), Release 1.0 remade from the latest layout, the router's
-memory (47.7 GB with swap, against the aim of 40 GB), the route of the
-buffer ECO, C1's slot limit and the merged stall registers.
+checkout (release_02), the hand-off views with their checks, and on
+Release 1.0's layout timing in both modes at every corner, the port
+window, routing, DRC, LVS, IR drop and clock slew. Open: the slew at SS
+and FF (pending row mtr:electrical; the global-route change of grt_06 is
+not yet routed), the register skew of core_clk (clock_skew; trial
+cts_07), the router's memory (47.8 GB with swap, against the aim of 40
+GB), the route of the buffer ECO, C1's slot limit and the merged stall
+registers.
 
 ### Power
 
-The command judges power at TT on the workload: 68.23 mW (release_01),
+The command judges power at TT on the workload: 68.23 mW (release_02),
 with the macros at their Liberty's 18.93 mW and the specification's
 assumed 16.0 mW at full read rate. The project's own analysis (`make
-power-corners`) read the same layout and the workload activity of
-release_01's sign-off at SS, TT and FF; its TT total (68.20 mW) is within
-0.03 mW of the command's. The macros have a typical view only, so their
-Liberty power is the same at every corner and is an estimate. The table
-gives mW by unit (release_01).
+power-corners`, run in release_02's checkout after its sign-off had
+written the activity) read Release 1.0's final database, its SPEF and the
+workload activity of release_02's sign-off at SS, TT and FF; its TT total
+(68.20 mW) is within 0.03 mW of the command's. The macros have a typical
+view only, so their Liberty power is the same at every corner and is an
+estimate. The table gives mW by unit (release_02).
 
 | Unit | SS | TT | FF |
 |---|---|---|---|
 | SRAM macros (Liberty only) | 18.93 | 18.93 | 18.93 |
-| clock tree | 11.58 | 13.93 | 18.88 |
+| clock tree | 11.59 | 13.94 | 18.90 |
 | front (ingest, isolation, staging, seeder) | 9.10 | 9.24 | 11.89 |
-| extender | 6.76 | 6.24 | 7.91 |
+| extender | 6.76 | 6.24 | 7.92 |
 | fitter | 2.21 | 1.32 | 1.61 |
 | hit-list read and registers | 1.05 | 1.18 | 1.51 |
-| top level, stall, resets and repair buffers | 0.99 | 1.04 | 1.39 |
+| top level, stall, resets and repair buffers | 0.98 | 1.04 | 1.39 |
 | configuration and counters | 0.43 | 0.27 | 0.34 |
 | AHB slave | 0.04 | 0.05 | 0.06 |
-| total of the instance table | 51.10 | 52.20 | 62.54 |
-| with the assumed macro power (16 mW) | 67.10 | 68.20 | 78.54 |
+| total of the instance table | 51.11 | 52.20 | 62.55 |
+| with the assumed macro power (16 mW) | 67.11 | 68.20 | 78.55 |
 | macro share | 52.1% | 51.2% | 44.5% |
 
-Leakage is 6.33 mW at SS, 1.55 mW at TT and 1.25 mW at FF.
+Leakage is 6.33 mW at SS, 1.56 mW at TT and 1.25 mW at FF.
 
 ## Size and HIT_SLOTS
 
@@ -194,8 +186,10 @@ place stage then takes 6 minutes instead of 48. `build/` is a scratch
 folder. From a clean clone with an empty home folder, `.ci/run` took 17
 minutes 58 seconds at commit e4241a9, which runs the 144 random-start
 runs as well (15 minutes 52 seconds at b54d2c2), and passed in 19 minutes
-36 seconds at 8c4c351 at the lowest priority beside the release run, and
-in 18 minutes 32 seconds at d060485.
+36 seconds at 8c4c351 at the lowest priority beside the release run
+release_01, in 18 minutes 32 seconds at d060485, in 17 minutes 46 seconds
+at b578fca, and in 39 minutes 37 seconds at b376687 at the lowest
+priority beside the route of release_02.
 
 Other targets:
 
@@ -218,12 +212,14 @@ at once, not its thread count: its first iteration peaked at 46.7 GB at
 a peak of 47.8 GB in route_07 (14 threads, 2 h 0 min to zero violations;
 the stage 2 h 6 min 50 s with 48.96 GB largest resident size by
 `/usr/bin/time`), with swap beside this machine's 47 GB. In the release
-run (release_01) the router again peaked at 47.8 GB, in a saw-tooth of
+run release_01 the router again peaked at 47.8 GB, in a saw-tooth of
 about four batches an iteration, each climbing to 38 to 46.6 GB and
 falling to 6 to 11 GB when it was merged, with up to 6.6 GB in swap
 (a 32 GB swap file was added to the machine); the route took 2 h 10 min,
 the eco, finish and gds stages 14 minutes, and the whole sign-off run 51
-minutes at 12 cores. A route under 40 GB has not been found: the
+minutes at 12 cores. In release_02 the router peaked at 47,801 MB (largest
+sample 46.4 GB, up to 9.9 GB of swap in use with a CI run beside it), the
+route took 1 h 49 min and the eco, finish and gds stages 22 minutes. A route under 40 GB has not been found: the
 router's `detailed_route` has no setting of its batch size.
 
 The cts stage builds the tree, hangs the SRAM clock pins on it and gives
@@ -243,7 +239,11 @@ shift only, until they have 20 ps of hold slack on placement parasitics,
 and then repairs the other shift hold misses with `repair_timing -hold`
 and a false hold path from the input ports that only this session reads.
 The second (flow/global_route.tcl) routes globally and repairs slew, load,
-setup and hold with the functional SDC.
+setup and hold with the functional SDC. Since commit `6fc68d4` it repairs
+slew with a margin of 25% (15% before) and again after the setup and hold
+repair, because on route_08 long nets read up to 1.45 times their
+estimated wire capacitance once extracted (grt_06); no routed layout has
+this change yet.
 
 The eco stage of `make gds` (flow/eco_swap.tcl) swaps cells between their
 LVT and SLVT twins on the routed database, which changes no wire. Each of

@@ -78,7 +78,7 @@ cts: place
 # The shift session buffers the reset synchronizers' D pins, whose hold
 # check exists in shift only, before the global route.
 grt: cts
-	$(call stage,grt,$(BUILD)/5_grt.odb,$(BUILD)/cts.hash flow/shift_hold.tcl flow/global_route.tcl constraints/mtr_shift.sdc,\
+	$(call stage,grt,$(BUILD)/5_grt.odb,$(BUILD)/cts.hash flow/shift_hold.tcl flow/global_route.tcl flow/port_hold.tcl constraints/mtr_shift.sdc,\
 	    $(OPENROAD) flow/shift_hold.tcl && $(OPENROAD) flow/global_route.tcl)
 
 # The router gets more threads than the other stages, and its result

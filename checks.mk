@@ -49,15 +49,21 @@ ci: model-test selftests fourstate bench bench-random-start floorplan-check earl
 
 # Whole sign-off from the GDS, then the project's own checks. Each part
 # runs even when an earlier one fails, and any failure fails the target.
-# The sign-off command stays on a line without $(MAKE), so that make -n
-# only prints it.
+# The project's checks run beside the sign-off command on two threads
+# (about 20 minutes saved), with their output in a log that is printed
+# when both have ended. The line calls make by name, not $(MAKE), so that
+# make -n only prints it; the command line's variables reach it through
+# MAKEFLAGS all the same.
 SIGNOFF_MISSES := build/signoff_misses.txt
 
 signoff: gds
 	@rm -f $(SIGNOFF_MISSES)
 	$(MAKE) views || echo "views" >> $(SIGNOFF_MISSES)
-	signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k project-checks CLOCK_PARASITICS=$(BUILD)/6_final.spef || echo "project checks" >> $(SIGNOFF_MISSES)
+	mkdir -p $(BUILD)/logs; \
+	( signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES) ) & \
+	make -k project-checks THREADS=2 CLOCK_PARASITICS=$(BUILD)/6_final.spef > $(BUILD)/logs/project_checks.log 2>&1 \
+	    || echo "project checks" >> $(SIGNOFF_MISSES); \
+	wait; echo "project checks, from $(BUILD)/logs/project_checks.log:"; cat $(BUILD)/logs/project_checks.log
 	$(MAKE) views-check views-check-selftests || echo "view checks" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_MISSES))"; exit 1; fi
 

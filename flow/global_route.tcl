@@ -161,6 +161,12 @@ lappend lines {*}[report_slack "after setup repair"]
 repair_timing -hold -hold_margin 10 -verbose
 lappend lines {*}[report_slack "after hold repair"]
 
+# Paths from input ports lost 11.6 to 15 ps of hold from here to sign-off
+# (flow/port_hold.tcl), more than the margin above.
+source flow/port_hold.tcl
+lappend lines {*}$port_hold_lines
+lappend lines {*}[report_slack "after the input-port hold buffers"]
+
 # Setup and hold repair move and add cells after the slew pass above, and
 # left three nets over its target in grt_06: a second pass with the same
 # margins follows them.

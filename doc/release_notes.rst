@@ -136,6 +136,9 @@ that judged it.
 - The hand-off SDC views carry every port delay as numbers and no longer
   source the sign-off's Tcl, and the project's view check reads them in
   sta with the views alone (``8902789``, sdc_01).
+- The global-route stage buffers, at the driver, every register pin whose
+  hold from an input port is under 25 ps (``e0ede5e``, hold_01), aimed at
+  the FF hold miss at scan_in[14] that three sign-off runs showed.
 - The route stage checks the machine's free memory and swap against the
   router's measured peak before it starts (``0727ebe``). The router's
   worker size can be set for a trial, and a first iteration with 5-gcell

@@ -283,4 +283,8 @@ route_10    route_09's global route with the trunk rule narrowed, 4-gcell
             workers: first iteration 47,859 violations, peak 35,375 MB with
             swap in use beside it; stopped in its second iteration
             (route_10.rst)
+hold_01     buffers at the driver for register pins under 25 ps of hold
+            from an input port (flow/port_hold.tcl), on cts_08's database
+            with placement parasitics: 97 pins, 210 buffers, all at 25 ps
+            or more, setup 25.0 ps or more; not routed (hold_01.rst)
 ==========  =================================================================

@@ -75,6 +75,12 @@ checkout of `b578fca` does (doc/release_notes.rst, section 6).
   flop's functional net. It is not yet routed.
 - The hand-off SDC views give every port delay as numbers and are checked
   in sta against the block's own port slacks (commit `8902789`, sdc_01).
+- The global-route stage buffers, at the driver, every register pin whose
+  hold from an input port is under 25 ps (commit `e0ede5e`,
+  flow/port_hold.tcl, run hold_01), since such paths lost 11.6 to 15 ps
+  of hold between that stage and sign-off and scan_in[14] missed by
+  1.6 ps on route_09: on cts_08's database 97 pins took 210 buffers. Not
+  yet routed.
 - The route stage checks free memory and swap against the router's
   measured peak before it starts (commit `0727ebe`). Smaller router
   worker regions lower the first iteration's peak to 41.6 GB (5 gcells)

@@ -36,6 +36,27 @@ set_global_routing_layer_adjustment M5-M7 0.10
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # ============================================================================
+# Hold from input ports
+# ============================================================================
+
+# Paths from input ports lost 11.6 to 15 ps of hold from this stage to
+# sign-off, more than the hold repair's margin below (flow/port_hold.tcl).
+# The step runs on placement parasitics before the global route: made
+# after it, with new nets that the global router had not seen, the next
+# repair_design crashed in the router's update of dirty nets (signal 11 in
+# GlobalRouter::addDirtyNet, release_03's first try).
+set lines {}
+estimate_parasitics -placement
+lappend lines {*}[report_slack "placement parasitics, before the input-port hold buffers"]
+source flow/port_hold.tcl
+lappend lines {*}$port_hold_lines
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+lappend lines {*}[report_slack "placement parasitics, after the input-port hold buffers"]
+puts [join $lines \n]
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -61,7 +82,7 @@ if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+([0-9]+)\s*/\s*([0-9]+
         -> max_horizontal max_vertical total_overflow]} {
     error "no total line in the global route congestion table"
 }
-set lines [list "overflow after global route: $total_overflow (max H $max_horizontal, max V $max_vertical)"]
+lappend lines "overflow after global route: $total_overflow (max H $max_horizontal, max V $max_vertical)"
 
 # Congested gcells of one report, summed by direction in 20 um tiles
 proc hot_spots {file} {
@@ -161,11 +182,6 @@ lappend lines {*}[report_slack "after setup repair"]
 repair_timing -hold -hold_margin 10 -verbose
 lappend lines {*}[report_slack "after hold repair"]
 
-# Paths from input ports lost 11.6 to 15 ps of hold from here to sign-off
-# (flow/port_hold.tcl), more than the margin above.
-source flow/port_hold.tcl
-lappend lines {*}$port_hold_lines
-lappend lines {*}[report_slack "after the input-port hold buffers"]
 
 # Setup and hold repair move and add cells after the slew pass above, and
 # left three nets over its target in grt_06: a second pass with the same

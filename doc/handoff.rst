@@ -374,8 +374,10 @@ from ``tests/``, because these files are deliverables and not test inputs.
 Each file says in its header that it is generated and by which script. The
 GDS, netlist and SPEF are built and never committed.
 
-The committed views come from the final database of run route_05, built by
-the flow of commit aa983a2. ``make views-update`` copies them from
+The committed models come from the final database of run route_11, built
+by the flow of commit ``eabad20``; its LEF equals the one committed
+before, from route_08, whose layout Release 1.0 (``b578fca``) rebuilt,
+and Release 1.0's models stay at that commit. ``make views-update`` copies them from
 ``build/flow/views/`` and refuses views that were not written from
 ``build/flow/6_final.odb`` with extracted parasitics. The rebuilt check
 then requires the LEF to be equal and the Liberty figures to agree within

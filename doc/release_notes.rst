@@ -151,4 +151,20 @@ at SS, has no pin over the slew limit at any corner, and keeps the port
 registers within 27.8 ps of the mean. Its whole sign-off run failed on
 DRC and routing, from the trunk's double-width rule that ``3bc295e``
 removed, and on hold at FF by 1.6 ps at one scan_in[14] input path. These
-misses stand in ``signoff/pending`` until Release 1.1 is made.
+misses stood in ``signoff/pending`` until route_11.
+
+The first release run toward Release 1.1, release_03 at ``e0ede5e``,
+stopped in its global-route stage, where the input-port hold step's new
+nets crashed the next repair (runs/release_03.rst); ``eabad20`` runs the
+step before the global route. Its build, carried on from that stage as
+route_11 (runs/route_11.rst, a trial and not a release), is the first
+layout of the flow as it now stands. No check fails on it: the router
+ended clean, and sign-off's DRC, LVS, routing, slack (setup +7.7 ps at
+SS, hold +1.5 ps at FF), clocks (port skew 36.1 ps), electrical (no pin
+over a limit at any corner), IR drop (1.77%), power (68.16 mW at TT) and
+equivalence pass, as does the project's clock check (72.5 ps of register
+skew and 379.3 ps of insertion at SS). Its verdict, SIGNOFF FAIL, came
+from the repository's own records alone: route_09's pending rows, which
+were then removed, Release 1.0's Liberty models, which route_11's
+replaced in views/, and Release 1.0's runs/signoff.csv, which the release
+run rewrites with ``--record``. The router still peaks at 47.8 GB.

@@ -287,4 +287,15 @@ hold_01     buffers at the driver for register pins under 25 ps of hold
             from an input port (flow/port_hold.tcl), on cts_08's database
             with placement parasitics: 97 pins, 210 buffers, all at 25 ps
             or more, setup 25.0 ps or more; not routed (hold_01.rst)
+release_03  make signoff from a clean checkout of e0ede5e toward Release
+            1.1: stopped in the global-route stage (signal 11 in the
+            router's dirty-net update after the input-port hold step),
+            fixed in eabad20 (release_03.rst)
+route_11    release_03's build carried on from the global-route stage at
+            eabad20 (make gds, views, sign-off, project checks): router
+            clean after iteration 6 (peak 47,829 MB), setup +7.7 ps, hold
+            +1.5 ps at FF, clock skew 72.5 ps and insertion 379.3 ps at SS
+            (project check), port skew 36.1 ps, no electrical miss;
+            SIGNOFF FAIL only on the stale pending rows, the committed
+            Liberty models and the record of Release 1.0 (route_11.rst)
 ==========  =================================================================

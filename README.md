@@ -64,23 +64,23 @@ checkout of `b578fca` does (doc/release_notes.rst, section 6).
   Its whole sign-off run passed LVS, equivalence, gate-level simulation,
   clocks (port window), IR drop (1.77%), power and every electrical
   limit, and failed DRC on the trunk's double-width rule and hold at FF by
-  1.6 ps at one scan_in[14] input path (runs/route_09.rst; pending rows
-  mtr:drc, mtr:routing and mtr:slack describe route_09's layout).
+  1.6 ps at one scan_in[14] input path (runs/route_09.rst).
 - The trunk's rule doubles the spacing only (commit `3bc295e`, review row
   D19), since the double-width rule of route_09 left 208 router
   violations on the trunk and tap nets; route_10, a reroute of route_09's
   global route with it, was stopped in its second iteration (runs/route_10.rst).
 - The scan stitch cuts clock groups at gaps and buffers a link still over
   35 um (commit `8df4b17`, run scan_01): no long scan wire shares a
-  flop's functional net. It is not yet routed.
+  flop's functional net. First routed in route_11.
 - The hand-off SDC views give every port delay as numbers and are checked
   in sta against the block's own port slacks (commit `8902789`, sdc_01).
 - The global-route stage buffers, at the driver, every register pin whose
-  hold from an input port is under 25 ps (commit `e0ede5e`,
-  flow/port_hold.tcl, run hold_01), since such paths lost 11.6 to 15 ps
-  of hold between that stage and sign-off and scan_in[14] missed by
-  1.6 ps on route_09: on cts_08's database 97 pins took 210 buffers. Not
-  yet routed.
+  hold from an input port is under 25 ps (flow/port_hold.tcl, run
+  hold_01), since such paths lost 11.6 to 15 ps of hold between that
+  stage and sign-off and scan_in[14] missed by 1.6 ps on route_09. At
+  commit `e0ede5e` the step ran after the global route and crashed the
+  stage (release_03); since commit `eabad20` it runs before the global
+  route, and in route_11 97 pins took 213 buffers.
 - The route stage checks free memory and swap against the router's
   measured peak before it starts (commit `0727ebe`). Smaller router
   worker regions lower the first iteration's peak to 41.6 GB (5 gcells)
@@ -88,22 +88,47 @@ checkout of `b578fca` does (doc/release_notes.rst, section 6).
   (mem_01, route_10);
   no whole route has run with them yet, so the stage keeps the stock 7.
 
-The key figures of route_09 against Release 1.0 are given below
-(route_09 is a trial in a scratch folder, not a release).
+A first release run toward Release 1.1, release_03 (a clean checkout of
+`e0ede5e`), stopped in its global-route stage: the input-port hold step
+made its buffers after the global route, and the next repair crashed in
+the router (runs/release_03.rst). Commit `eabad20` moves the step ahead of
+the global route, and release_03's build was carried on from that stage
+as **route_11** (runs/route_11.rst; the stages up to the tree have the
+same inputs at both commits). route_11 is the first layout of the flow as
+it now stands, and on it **no check fails on the layout**: the router
+ended clean after iteration 6, and sign-off's DRC, LVS, routing, slack
+(every path met in both modes at SS, TT and FF), clocks, electrical (no
+slew, load or fanout miss at any corner), IR drop, power, equivalence
+and gate-level simulation pass, as do all of the project's checks,
+including the clock check (72.5 ps of register skew and 379.3 ps of
+insertion at SS, extracted). Its sign-off verdict was still SIGNOFF FAIL,
+on the repository's own records only: the three pending rows of route_09
+(the command: "nothing fails under the pending row ... remove the row"),
+Release 1.0's Liberty models in views/ and Release 1.0's runs/signoff.csv.
+After it, signoff/pending is empty and views/ holds route_11's models
+(the LEF was equal); runs/signoff.csv is left to the release run's
+`--record`. route_11 is a trial, not a release: it was not one `make
+signoff` from a clean checkout, and its view checks are in its record.
 
-| Target (specification) | Release 1.0 (release_02) | route_09 (commit `2cc5520`) |
-|---|---|---|
-| core_clk register skew at SS (89 ps) | 129.4 ps | 74.5 ps |
-| core_clk insertion at SS (600 ps) | 580.4 ps | 364.6 ps |
-| Slew 0.32 ns, both modes, every corner | 3 pins at SS, 23 at FF | none over |
-| Setup at SS, func | +3.1 ps | +5.3 ps (eco report) |
-| Hold at FF | +1.4 ps | -1.6 ps at one input path |
-| Static IR drop (3%) | 1.90% | 1.77% |
-| Port skew (44.45 ps) | 40.3 ps | 27.8 ps |
-| Clock slew at TT (60 ps) | 48.4 ps | 47.2 ps |
-| Power at TT (clock network) | 68.23 mW (15.27 mW) | 68.53 mW (15.54 mW) |
-| DRC and routing | pass | fail on the double-width trunk rule |
-| Cells placed and routed | 197,095 | 192,684 |
+| Target (specification) | Release 1.0 (release_02, `b578fca`) | route_09 (`2cc5520`, trial) | route_11 (`eabad20`, trial) |
+|---|---|---|---|
+| core_clk register skew at SS, project check (89 ps) | 129.4 ps | 74.5 ps | 72.5 ps |
+| core_clk insertion at SS (600 ps) | 580.4 ps | 364.6 ps | 379.3 ps |
+| Slew 0.32 ns, both modes, every corner | 3 pins at SS, 23 at FF | none over | none over |
+| Setup at SS, func | +3.1 ps | +5.3 ps (eco report) | +7.7 ps |
+| Hold at FF, both modes | +1.4 ps | -1.6 ps at one input path | +1.5 ps |
+| Static IR drop (3%) | 1.90% | 1.77% | 1.77% |
+| Port skew (44.45 ps) | 40.3 ps | 27.8 ps | 36.1 ps |
+| Clock slew at TT (60 ps) | 48.4 ps | 47.2 ps | 43.5 ps |
+| Power at TT (clock network) | 68.23 mW (15.27 mW) | 68.53 mW (15.54 mW) | 68.16 mW (15.16 mW) |
+| DRC and routing | pass | fail on the double-width trunk rule | pass (0 router violations, 0 markers) |
+| Router peak | 47,801 MB | 47,784 MB | 47,829 MB |
+| Cells placed and routed | 197,095 | 192,684 | 193,790 |
+
+The router still peaks at about 47.8 GB, so the route needs swap beside
+a 47 GB machine (item 3 of the Release 1.1 job is open: smaller worker
+regions lowered the first iteration to 41.6 and 35.4 to 37.6 GB in
+mem_01 and route_10, but no whole route has run with them).
 
 The project's own checks on release_02's layout: the four-state reset check,
 the scan shift through 16 chains of 24,478 flops and its self-test, the
@@ -244,8 +269,9 @@ runs as well (15 minutes 52 seconds at b54d2c2), and passed in 19 minutes
 release_01, in 18 minutes 32 seconds at d060485, in 17 minutes 46 seconds
 at b578fca, in 39 minutes 37 seconds at b376687 at the lowest
 priority beside the route of release_02, in 16 minutes 13 seconds at
-8df4b17 at the lowest priority beside the route of route_09, and in 14
-minutes 35 seconds at 25df79e.
+8df4b17 at the lowest priority beside the route of route_09, in 14
+minutes 35 seconds at 25df79e, and in 13 minutes 52 seconds at e0ede5e at
+the lowest priority beside release_03's synthesis and placement.
 
 Other targets:
 

@@ -200,5 +200,26 @@ structure and goals passed.
   flow/route_picture.py from its GDS (``klayout -zz -rd gds=... -rd
   image=... -r flow/route_picture.py``).
 
-The view checks (``make views-check views-check-selftests``) were still
-running when these files were written; section 7 says how they ended.
+7 View Checks
+=============
+
+``make views-check views-check-selftests`` ran after the sign-off run
+(09:17:06 to 09:46:54) and passed::
+
+  LEF PASS outline 309.42 x 206.28 um, 188 signal pins on their edges and on M7 or below, supplies on M8 and M9, M1 to M9 obstructed
+  NETLIST SPEF PASS 193796 instances linked, the macros among them, and every loaded net annotated
+  LIBERTY PASS SS: 568 arcs within tolerance of flat timing
+  LIBERTY PASS FF: 568 arcs within tolerance of flat timing
+  SDC VIEW PASS func SS: 352 port slacks within 0.05 ps of the block's own SDC, largest +0.001 ps (scan_in[15] setup)
+  SDC VIEW PASS func FF: 352 port slacks within 0.05 ps of the block's own SDC, largest -0.001 ps (ahb_hwdata[1] setup)
+  SDC VIEW PASS shift SS: 296 port slacks within 0.05 ps of the block's own SDC, largest +0.001 ps (ahb_haddr[0] setup)
+  SDC VIEW PASS shift FF: 296 port slacks within 0.05 ps of the block's own SDC, largest -0.001 ps (ahb_haddr[11] setup)
+  VIEWS CHECK PASS LEF, netlist and SPEF, Liberty at SS and FF, SDC in both modes at SS and FF
+
+Each self-test refused its planted fault (the SDC view with one delay 10
+ps later, the SPEF without one net, the netlist with an unknown master,
+the SS model with one arc altered).
+
+After the commit that removed the pending rows and committed the models,
+``signoff run signoff/mtr.toml --only rebuilt`` in this checkout passed
+(3 of 3). The other checks were not run again at that commit.

@@ -107,8 +107,11 @@ on the repository's own records only: the three pending rows of route_09
 Release 1.0's Liberty models in views/ and Release 1.0's runs/signoff.csv.
 After it, signoff/pending is empty and views/ holds route_11's models
 (the LEF was equal); runs/signoff.csv is left to the release run's
-`--record`. route_11 is a trial, not a release: it was not one `make
-signoff` from a clean checkout, and its view checks are in its record.
+`--record`, and the rebuilt check then passed against the new models.
+The view checks passed on route_11's views (LEF, netlist and SPEF,
+Liberty at SS and FF, SDC in both modes at SS and FF). route_11 is a
+trial, not a release: it was not one `make signoff` from a clean
+checkout.
 
 | Target (specification) | Release 1.0 (release_02, `b578fca`) | route_09 (`2cc5520`, trial) | route_11 (`eabad20`, trial) |
 |---|---|---|---|
@@ -270,8 +273,9 @@ release_01, in 18 minutes 32 seconds at d060485, in 17 minutes 46 seconds
 at b578fca, in 39 minutes 37 seconds at b376687 at the lowest
 priority beside the route of release_02, in 16 minutes 13 seconds at
 8df4b17 at the lowest priority beside the route of route_09, in 14
-minutes 35 seconds at 25df79e, and in 13 minutes 52 seconds at e0ede5e at
-the lowest priority beside release_03's synthesis and placement.
+minutes 35 seconds at 25df79e, in 13 minutes 52 seconds at e0ede5e at
+the lowest priority beside release_03's synthesis and placement, and in
+16 minutes 17 seconds at 641547c beside route_11's view checks.
 
 Other targets:
 

@@ -35,6 +35,7 @@ switch -- $candidate {
     stock     { set size 7 }
     jemalloc  { set size 7 }
     rail_vias { set size 7 }
+    rail_pitch { set size 7 }
     size7     { set size 7 }
     size5     { set size 5 }
     size4     { set size 4 }
@@ -93,22 +94,65 @@ if {$candidate eq "rail_vias"} {
     puts "trial removed $removed rail vias on V1"
 }
 
+# The grid rebuilt with the M1 to M2 rail vias at a cut pitch of
+# MTR_TRIAL_V1_PITCH um (0.54 by default) instead of the densest array that
+# pdngen puts along the whole overlap of the two followpin rails. Every other
+# connection and stripe comes from flow/pdn_grid.tcl unchanged, so the V1
+# shape count of the router's log is the only figure that should move. The
+# rebuilt grid stays in this session and is never written back.
+if {$candidate eq "rail_pitch"} {
+    set v1_pitch [expr {[info exists ::env(MTR_TRIAL_V1_PITCH)] ? $::env(MTR_TRIAL_V1_PITCH) : 0.54}]
+    set grid_file [open flow/pdn_grid.tcl]
+    set grid_text [read $grid_file]
+    close $grid_file
+    set stock_line "add_pdn_connect -grid core -layers {M1 M2}\n"
+    if {[string first $stock_line $grid_text] < 0} {
+        error "flow/pdn_grid.tcl has no line '[string trim $stock_line]' to change"
+    }
+    set grid_text [string map [list $stock_line \
+        "add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $v1_pitch\n"] $grid_text]
+    # pdngen -ripup stops with ORD-2008 (unknown master term type) on this
+    # database, so the grid's special wires are removed by odb.
+    set removed_wires 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+            incr removed_wires
+        }
+    }
+    puts "trial removed $removed_wires special wires"
+    eval $grid_text
+    pdngen
+    puts "trial grid rebuilt with M1 to M2 cut pitch $v1_pitch um"
+}
+
+set end_iter [expr {[info exists ::env(MTR_TRIAL_END_ITER)] ? $::env(MTR_TRIAL_END_ITER) : 0}]
+if {![string is integer -strict $end_iter] || $end_iter < 0 || $end_iter > 2} {
+    error "MTR_TRIAL_END_ITER is '$end_iter', not 0, 1 or 2"
+}
+
 if {[info exists ::env(MTR_TRIAL_DRY)]} {
     puts "trial stops before the router"
     exit
 }
 
 # ============================================================================
-# First iteration
+# Iterations 0 to MTR_TRIAL_END_ITER
 # ============================================================================
 
 # Stock arguments of iteration 0: offset 0, three maze passes, shape cost 8
 # for route and fixed shapes, no marker cost, decay 0.95, guides followed.
 set drc_report $out/route_${candidate}_drc.rpt
-if {$candidate in {stock jemalloc rail_vias}} {
-    detailed_route -droute_end_iter 0 -output_drc $drc_report -verbose 1
+if {$candidate in {stock jemalloc rail_vias rail_pitch}} {
+    detailed_route -droute_end_iter $end_iter -output_drc $drc_report -verbose 1
 } else {
+    if {$end_iter != 0} {
+        error "candidate $candidate runs iteration 0 only"
+    }
     detailed_route -single_step_dr -output_drc $drc_report -verbose 1
     drt::step_dr $size 0 3 8 0 8 0.95 $ripup_mode 1
 }
-puts "trial $candidate violations after iteration 0: [detailed_route_num_drvs]"
+puts "trial $candidate violations after iteration $end_iter: [detailed_route_num_drvs]"

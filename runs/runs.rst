@@ -298,4 +298,8 @@ route_11    release_03's build carried on from the global-route stage at
             (project check), port skew 36.1 ps, no electrical miss;
             SIGNOFF FAIL only on the stale pending rows, the committed
             Liberty models and the record of Release 1.0 (route_11.rst)
+mem_02      router's memory with the M1 to M2 rail vias at a 0.54 um cut
+            pitch on route_11's global route (7 threads): violations
+            after iterations 0 to 2 equal route_11's, peak 38,873 MB
+            against 47,825 MB stock at 14 threads (mem_02.rst)
 ==========  =================================================================

@@ -7,7 +7,7 @@ set -euo pipefail
 
 if [ $# -ne 3 ]; then
     echo "usage: scripts/route_memory_trial.sh CANDIDATE GRT_ODB OUT_DIR" >&2
-    echo "candidates: stock size7 size5 size4 size3 jemalloc rail_vias" >&2
+    echo "candidates: stock size7 size5 size4 size3 jemalloc rail_vias rail_pitch" >&2
     exit 2
 fi
 candidate=$1

@@ -374,10 +374,14 @@ from ``tests/``, because these files are deliverables and not test inputs.
 Each file says in its header that it is generated and by which script. The
 GDS, netlist and SPEF are built and never committed.
 
-The committed models come from the final database of run route_11, built
-by the flow of commit ``eabad20``; its LEF equals the one committed
-before, from route_08, whose layout Release 1.0 (``b578fca``) rebuilt,
-and Release 1.0's models stay at that commit. ``make views-update`` copies them from
+The committed models come from the final database of run release_04, the
+Release 1.1 layout built by the flow of commit ``a6545d4`` (copied from
+that run's ``build/flow/views/`` at ``03f9d8d``); its LEF equals the one
+committed before, from route_08, whose layout Release 1.0 (``b578fca``)
+rebuilt, and Release 1.0's models stay at that commit. The models of route_11,
+committed before them, differed from release_04's in 3 entries at FF and 7
+at SS, since the two runs' global routes differed in two nets (Release
+Notes, section 1.1.4). ``make views-update`` copies them from
 ``build/flow/views/`` and refuses views that were not written from
 ``build/flow/6_final.odb`` with extracted parasitics. The rebuilt check
 then requires the LEF to be equal and the Liberty figures to agree within

@@ -3,23 +3,135 @@
    release_notes.rst : release notes of mtr
    ----------------------------------------------------------------------------
 
-=========================================
-MTR MIP-Track Rejector: Release 1.0 Notes
-=========================================
+======================================
+MTR MIP-Track Rejector: Release Notes
+======================================
 
-1 Release
-=========
+Release 1.1
+===========
+
+1.1.1 Release
+-------------
+
+Release 1.1 of the MIP-track rejector is the layout that ``make signoff``
+built from a clean checkout of commit ``a6545d4`` on an empty build folder,
+in the release run ``release_04`` (runs/release_04.rst). The RTL is
+Release 1.0's. That run's verdict was **SIGNOFF FAIL** on the rebuilt
+check alone: the committed Liberty models were route_11's, an earlier build
+of the same flow whose global route differed from release_04's in two nets
+(section 1.1.4). Commit ``03f9d8d`` holds release_04's own models and
+sign-off record, and the whole ``signoff run`` at that commit on
+release_04's layout gave **SIGNOFF PASS** (29 passed; not applicable:
+lock, frozen, antenna, levels, faults), with every figure equal to
+release_04's own run but the RTL simulation's time. Every project check
+and view check passed in release_04.
+
+1.1.2 What Changed from Release 1.0, and Why
+--------------------------------------------
+
+- The core_clk tree is rebuilt at its cause (``2cc5520``, Specification
+  section 11.3). Release 1.0's stock tree put the registers behind 317
+  clock gates at 12 to 18 levels, so their arrival followed the depth of
+  their gate's subtree (register skew 129.4 ps and insertion 580.4 ps at
+  SS). Every flop now sits nine cells from the pin, below an H-tree, a
+  tap, a branch buffer and a leaf driver that is a clone of the flop's
+  clock gate or a buffer. The plan was reviewed before it was built
+  (Design Review, rows K1 to K5); cts_08 and grt_07 give the tree by level
+  and by sink group.
+- The trunk and tap nets' rule doubles the spacing only (``3bc295e``),
+  since a double-width rule left 208 router violations (route_09).
+- The scan stitch cuts each clock group at gaps and buffers a link that
+  stays over 35 um (``8df4b17``, scan_01), since Release 1.0's worst slew
+  (386.7 ps at SS) was a 112 um scan link between two clock groups.
+- The global-route stage repairs slew with a margin of 25% and again after
+  its timing repair (``6fc68d4``, grt_06), since long nets read up to 1.45
+  times their estimated capacitance once extracted.
+- The global-route stage buffers, at the driver, every register pin whose
+  hold from an input port is under 25 ps on placement parasitics, before
+  the global route (``e0ede5e``, ``eabad20``, hold_01), since such paths
+  lost 11.6 to 15 ps of hold by sign-off and scan_in[14] missed FF hold by
+  1.6 ps on route_09.
+- The hand-off SDC views carry every port delay as numbers and are checked
+  in sta with the views alone (``8902789``, sdc_01).
+- The route stage checks free memory and swap against the router's
+  measured peak before it starts (``0727ebe``).
+
+1.1.3 Figures Before and After
+------------------------------
+
+=========================================  ==============  ==============
+Figure (specification's limit)             Release 1.0     Release 1.1
+                                           (release_02)    (release_04)
+=========================================  ==============  ==============
+Setup, func, SS / TT / FF (ps)             +3.1 / +79.8    +7.5 / +72.7
+                                           / +110.1        / +111.4
+Hold, both modes, SS / TT / FF (ps)        +2.2 / +3.2     +17.0 / +9.7
+                                           / +1.4          / +1.9
+Shift setup at SS (ps)                     +438.8          +435.5
+core_clk register skew at SS, project      129.4           72.9
+check (89 ps)
+core_clk insertion at SS (600 ps)          580.4           379.6
+Port skew (44.45 ps)                       40.3            36.1
+Clock slew at TT (60 ps)                   48.4            43.4
+Pins over the slew limit (320 ps)          3 at SS, 23     none
+                                           at FF
+Static IR drop (3%)                        1.90%           1.77%
+Power at TT, clock network (mW)            68.23 (15.27)   68.16 (15.16)
+Placed cells                               197,095         193,790
+Final utilization                          55.8%           55.9%
+SLVT share (35%)                           22.8%           23.0%
+Wire (um) and vias                         1,090,782 and   1,067,048 and
+                                           1,825,679       1,793,710
+Router peak (MB)                           47,801          47,817
+make signoff, wall time                    5 h 6 min       4 h 33 min
+=========================================  ==============  ==============
+
+1.1.4 Open
+----------
+
+- Repeatability: release_04 and route_11 ran the same flow scripts on
+  byte-equal databases up to the tree stage, and their global-route
+  databases hold equal instances, placements and connections, but the
+  guides of two nets differ (``u_front.u_seeder/_02639_`` and
+  ``u_front.u_seeder/net19764``), and the detailed route differs from
+  there on (32,544 against 32,699 violations after the first iteration).
+  The cause was not found. Release 1.0 repeated route_08 exactly. A new
+  build from a clean checkout can thus give models that differ from the
+  committed ones, and the rebuilt check then fails.
+- Router memory: 47,817 MB at its peak, so the route needs swap beside a
+  47 GB machine. The best attempt (mem_02: the M1 to M2 rail vias at a
+  0.54 um cut pitch, 38,873 MB at 7 threads over iterations 0 to 2, the
+  same violations as the stock grid) is not in the flow.
+- Hold at FF is met by 1.9 ps.
+
+1.1.5 Rebuilding
+----------------
+
+A clean checkout of ``a6545d4`` (or of ``03f9d8d``, whose flow is the
+same) runs::
+
+  /usr/bin/time -v make signoff THREADS=8 ROUTE_THREADS=14 \
+      SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record
+
+with the tools of section 1.0.4 and a swap file of
+at least 32 GB beside a 47 GB machine.
+
+Release 1.0
+===========
+
+1.0.1 Release
+-------------
 
 Release 1.0 of the MIP-track rejector is the layout that ``make signoff``
 built and judged from a clean checkout of commit ``b578fca`` on an empty
 build folder, in the release run ``release_02`` (runs/release_02.rst). Its
 verdict is **SIGNOFF OPEN**: the block is not signed off, and its open
-items are listed in section 3 and in ``signoff/pending``. It replaces the
+items are listed in section 1.0.3 and in ``signoff/pending``. It replaces the
 first release run, ``release_01`` at commit ``8c4c351`` (SIGNOFF FAIL,
-runs/release_01.rst), whose misses later commits closed (section 5).
+runs/release_01.rst), whose misses later commits closed (section 1.0.5).
 
-2 Contents
-==========
+1.0.2 Contents
+--------------
 
 - Specification, interface and integration notes (doc/specification.rst,
   doc/interface.rst, doc/integration.rst) and the design review with the
@@ -42,8 +154,8 @@ runs/release_01.rst), whose misses later commits closed (section 5).
   sign-off compares them with freshly built ones.
 - The run records (runs/) and the sign-off table (runs/signoff.csv).
 
-3 Verdict and Open Rows
-=======================
+1.0.3 Verdict and Open Rows
+---------------------------
 
 The whole ``signoff run`` of release_02 (all checks, both modes, SS, TT
 and FF) ended::
@@ -69,8 +181,8 @@ IR drop (1.90%), power (68.23 mW at TT), equivalence, gate-level simulation,
 bench, coverage, mutants, crossings, the committed views and the other
 checks pass; runs/release_02.rst gives every figure.
 
-4 Rebuilding
-============
+1.0.4 Rebuilding
+----------------
 
 The tools are the installed ``signoff`` command, OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform (``$FLOW_HOME``), Yosys with
@@ -89,8 +201,8 @@ added for release_01).
 ``make handoff`` builds the views and their checks alone, and ``make ci``
 is the continuous-integration subset (README).
 
-5 Before and After Release 1.0
-==============================
+1.0.5 Before and After Release 1.0
+----------------------------------
 
 Between the first release run and this one, two changes closed its
 command misses, and their layout route_08 (runs/route_08.rst, sign-off
@@ -110,10 +222,11 @@ the register skew. Neither is in a routed layout yet, so ``make gds`` at
 a later commit does not rebuild Release 1.0; a clean checkout of
 ``b578fca`` does.
 
-6 Toward Release 1.1
-====================
+1.0.6 Toward Release 1.1
+------------------------
 
-Release 1.1 is to be the same RTL with a layout that signs off, built by
+This section was written before Release 1.1 was made (see Release 1.1
+above). Release 1.1 is to be the same RTL with a layout that signs off, built by
 one ``make signoff`` from a clean checkout. It has not been made yet. The
 changes below are in the flow since Release 1.0, and each names the run
 that judged it.

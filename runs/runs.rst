@@ -302,4 +302,11 @@ mem_02      router's memory with the M1 to M2 rail vias at a 0.54 um cut
             pitch on route_11's global route (7 threads): violations
             after iterations 0 to 2 equal route_11's, peak 38,873 MB
             against 47,825 MB stock at 14 threads (mem_02.rst)
+release_04  Release 1.1: make signoff from a clean checkout of a6545d4:
+            router clean after iteration 6 (peak 47,817 MB), setup +7.5
+            ps at SS, hold +1.9 ps at FF, clock skew 72.9 ps and insertion
+            379.6 ps at SS (project check), port skew 36.1 ps, no
+            electrical miss; SIGNOFF FAIL on rebuilt only (route_11's
+            committed models; two nets' global route differs from
+            route_11's) (release_04.rst)
 ==========  =================================================================

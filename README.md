@@ -12,197 +12,131 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of Release 1.0 (run release_02, commit `b578fca`),
-309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
-(orange), M6 (purple) and M7 (light blue, with the power grid's M7
-straps); the open boxes are the four hit-list and two geometry macros.
-The picture is generated from release_02's GDS by flow/route_picture.py
-(`make picture`).
+Routed layout of Release 1.1 (run release_04, built from a clean checkout
+of commit `a6545d4`), 309.4 x 206.3 um, signal metals M2 (blue), M3
+(green), M4 (red), M5 (orange), M6 (purple) and M7 (light blue, with the
+power grid's M7 straps); the open boxes are the four hit-list and two
+geometry macros. The picture is generated from release_04's GDS by
+flow/route_picture.py, with the command of `make picture`.
 
-## Status: Release 1.0
+## Status: Release 1.1
 
-Release 1.0 is the layout that `make signoff` built and judged from a
-clean checkout of commit `b578fca` on an empty build folder (run
-release_02, runs/release_02.rst; doc/release_notes.rst). Its verdict is
-**SIGNOFF OPEN**: the block is **not signed off**. The whole `signoff
-run` passed 27 checks, among them clocks (port skew 40.3 ps against
-44.45 ps), slack (every path met in both modes at every corner), DRC,
-LVS, routing, IR drop (1.90%), power (68.23 mW at TT), equivalence,
-gate-level simulation, bench, coverage and mutants. The one open item is
-electrical: slew over the 320 ps limit at 3 pins at SS (386.7 ps on a
-scan link that crosses between two clock groups) and 23 pins at FF
-(325.6 ps on a seeder net of high fanout), pending row mtr:electrical at
-`b578fca`.
-The project's clock check fails on the register skew of core_clk,
-129.4 ps at SS against 89 ps (insertion 580.4 ps inside 600 ps, pending row
-clock_skew at `b578fca`); its other checks and the view checks pass.
+Release 1.1 is the layout that `make signoff` built from a clean checkout
+of commit `a6545d4` on an empty build folder (run release_04,
+runs/release_04.rst; doc/release_notes.rst, Release 1.1). The RTL is
+Release 1.0's; the clock tree, the scan stitch, the global-route stage's
+input-port hold step and the hand-off SDC views are new.
 
-The release repeats route_08 (runs/route_08.rst, judged in signoff_09
-at commit `7f31ccd`) stage by stage: the same global-route slack, the
-same router violations in each iteration and a final DEF equal to route_08's. Release 1.0 replaces
-the first release run, release_01 at commit `8c4c351` (SIGNOFF FAIL: an
-FF hold miss of -2.8 ps at an SRAM input, port skew 51.2 ps, and Liberty
-models of an older layout; runs/release_01.rst), whose misses the eco
-stage of `db841ca` and the tree stage of `f03db15` closed.
+That run's own verdict was **SIGNOFF FAIL** on one check, rebuilt: the
+committed Liberty models were those of route_11, an earlier build of the
+same flow, and release_04's global route gave two nets other guides than
+route_11's on an equal netlist and placement, so the detailed route and 10
+entries of the models differ (section 6 of the run record). Every other
+check of the whole `signoff run` passed (27), as did every project check
+and view check. Commit `03f9d8d` holds release_04's own models and
+sign-off record, and the whole `signoff run` at that commit on release_04's
+layout gave **SIGNOFF PASS** (29 passed; not applicable: lock, frozen,
+antenna, levels, faults), every figure equal to release_04's own run but
+the RTL simulation's time: Release 1.1 is signed off as judged at
+`03f9d8d` (runs/release_04.rst, section 7).
 
-### After Release 1.0
-
-Release 1.1 (the same RTL, a layout that signs off, built by one `make
-signoff` from a clean checkout) has not been made yet. The following are
-in the flow since Release 1.0, so `make gds` at this README's commit runs
-again from the place stage and does not rebuild Release 1.0; a clean
-checkout of `b578fca` does (doc/release_notes.rst, section 6).
-
-- The core_clk tree of equal depth (commit `2cc5520`, review rows K1 to
-  K5, runs cts_08 and grt_07): every flop sits nine cells from the pin,
-  below an H-tree, a tap, a branch buffer and a leaf driver that is a
-  clone of its clock gate. Its first route, route_09 (on Release 1.0's
-  placement, a trial in a scratch folder), passes the project's clock
-  check on the extracted layout with 74.5 ps of register skew and
-  364.6 ps of insertion at SS (129.4 and 580.4 ps in Release 1.0), and
-  its eco stage found no net over the slew limit at any corner.
-  Its whole sign-off run passed LVS, equivalence, gate-level simulation,
-  clocks (port window), IR drop (1.77%), power and every electrical
-  limit, and failed DRC on the trunk's double-width rule and hold at FF by
-  1.6 ps at one scan_in[14] input path (runs/route_09.rst).
-- The trunk's rule doubles the spacing only (commit `3bc295e`, review row
-  D19), since the double-width rule of route_09 left 208 router
-  violations on the trunk and tap nets; route_10, a reroute of route_09's
-  global route with it, was stopped in its second iteration (runs/route_10.rst).
-- The scan stitch cuts clock groups at gaps and buffers a link still over
-  35 um (commit `8df4b17`, run scan_01): no long scan wire shares a
-  flop's functional net. First routed in route_11.
-- The hand-off SDC views give every port delay as numbers and are checked
-  in sta against the block's own port slacks (commit `8902789`, sdc_01).
-- The global-route stage buffers, at the driver, every register pin whose
-  hold from an input port is under 25 ps (flow/port_hold.tcl, run
-  hold_01), since such paths lost 11.6 to 15 ps of hold between that
-  stage and sign-off and scan_in[14] missed by 1.6 ps on route_09. At
-  commit `e0ede5e` the step ran after the global route and crashed the
-  stage (release_03); since commit `eabad20` it runs before the global
-  route, and in route_11 97 pins took 213 buffers.
-- The route stage checks free memory and swap against the router's
-  measured peak before it starts (commit `0727ebe`). Smaller router
-  worker regions lower the first iteration's peak to 41.6 GB (5 gcells)
-  and 37.6 and 35.4 GB (4 gcells, on a shared machine) from about 46 GB
-  (mem_01, route_10);
-  no whole route has run with them yet, so the stage keeps the stock 7.
-
-A first release run toward Release 1.1, release_03 (a clean checkout of
-`e0ede5e`), stopped in its global-route stage: the input-port hold step
-made its buffers after the global route, and the next repair crashed in
-the router (runs/release_03.rst). Commit `eabad20` moves the step ahead of
-the global route, and release_03's build was carried on from that stage
-as **route_11** (runs/route_11.rst; the stages up to the tree have the
-same inputs at both commits). route_11 is the first layout of the flow as
-it now stands, and on it **no check fails on the layout**: the router
-ended clean after iteration 6, and sign-off's DRC, LVS, routing, slack
-(every path met in both modes at SS, TT and FF), clocks, electrical (no
-slew, load or fanout miss at any corner), IR drop, power, equivalence
-and gate-level simulation pass, as do all of the project's checks,
-including the clock check (72.5 ps of register skew and 379.3 ps of
-insertion at SS, extracted). Its sign-off verdict was still SIGNOFF FAIL,
-on the repository's own records only: the three pending rows of route_09
-(the command: "nothing fails under the pending row ... remove the row"),
-Release 1.0's Liberty models in views/ and Release 1.0's runs/signoff.csv.
-After it, signoff/pending is empty and views/ holds route_11's models
-(the LEF was equal); runs/signoff.csv is left to the release run's
-`--record`, and the rebuilt check then passed against the new models.
-The view checks passed on route_11's views (LEF, netlist and SPEF,
-Liberty at SS and FF, SDC in both modes at SS and FF). route_11 is a
-trial, not a release: it was not one `make signoff` from a clean
-checkout.
-
-| Target (specification) | Release 1.0 (release_02, `b578fca`) | route_09 (`2cc5520`, trial) | route_11 (`eabad20`, trial) |
+| Target (specification) | Release 1.1 (release_04) | Release 1.0 (release_02) | State |
 |---|---|---|---|
-| core_clk register skew at SS, project check (89 ps) | 129.4 ps | 74.5 ps | 72.5 ps |
-| core_clk insertion at SS (600 ps) | 580.4 ps | 364.6 ps | 379.3 ps |
-| Slew 0.32 ns, both modes, every corner | 3 pins at SS, 23 at FF | none over | none over |
-| Setup at SS, func | +3.1 ps | +5.3 ps (eco report) | +7.7 ps |
-| Hold at FF, both modes | +1.4 ps | -1.6 ps at one input path | +1.5 ps |
-| Static IR drop (3%) | 1.90% | 1.77% | 1.77% |
-| Port skew (44.45 ps) | 40.3 ps | 27.8 ps | 36.1 ps |
-| Clock slew at TT (60 ps) | 48.4 ps | 47.2 ps | 43.5 ps |
-| Power at TT (clock network) | 68.23 mW (15.27 mW) | 68.53 mW (15.54 mW) | 68.16 mW (15.16 mW) |
-| DRC and routing | pass | fail on the double-width trunk rule | pass (0 router violations, 0 markers) |
-| Router peak | 47,801 MB | 47,784 MB | 47,829 MB |
-| Cells placed and routed | 197,095 | 192,684 | 193,790 |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | +7.5 ps, TNS 0 (func); TT +72.7, FF +111.4 ps | +3.1 ps | met |
+| core_clk hold at SS, TT and FF, both modes | +17.0, +9.7, +1.9 ps | +2.2, +3.2, +1.4 ps | met (FF margin thin) |
+| fab_clk 2.5 ns setup at SS | no failing endpoint | no failing endpoint | met |
+| Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | passes | met |
+| Modes func and scan shift (100 MHz) | shift setup +435.5 ps at SS, hold as in function | +438.8 ps | met |
+| hit_* 400 ps, res_* 578 ps, ahb_* 1.25 ns in and out | no failing endpoint | no failing endpoint | met |
+| Port registers near the mean (port skew 44.45 ps) | 36.1 ps | 40.3 ps | met |
+| core_clk register skew at SS, project check (89 ps) | 72.9 ps | 129.4 ps | met (open in 1.0) |
+| core_clk insertion at SS (600 ps) | 379.6 ps | 580.4 ps | met |
+| Clock slew 60 ps at TT | 43.4 ps | 48.4 ps | met |
+| Slew 0.32 ns, load and fanout, both modes, every corner | none over | 3 pins at SS, 23 at FF | met (open in 1.0) |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um, core 305.10 x 201.96 um | same | met |
+| Starting utilization 53% | 53.37% start, 55.9% final | 53.37%, 55.8% | met |
+| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, DRC 0 markers, LVS pass | same | met |
+| Static IR drop within 3% per rail | 1.77% (12.4 mV) | 1.90% | met |
+| SLVT at most 35% of cells | 23.0% (44,494 of 193,790) | 22.8% | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized, 193,790 placed | 197,095 placed | met |
+| Worst-case event every 1,100 cycles; extender stall under 4% | 1,026 cycles; 2.53% (bench) | same | met |
+| Scan chains shift through | 16 chains, 24,478 flops (project check) | same | met |
+| Power at TT (clock network) | 68.16 mW (15.16 mW) | 68.23 mW (15.27 mW) | reported |
 
-The router still peaks at about 47.8 GB, so the route needs swap beside
-a 47 GB machine (item 3 of the Release 1.1 job is open: smaller worker
-regions lowered the first iteration to 41.6 and 35.4 to 37.6 GB in
-mem_01 and route_10, but no whole route has run with them).
+Figures are those of release_04's whole sign-off run and project checks
+(layout built from `a6545d4`; runs/release_04.rst, sections 4 and 5),
+which the sign-off at `03f9d8d` repeated; the Release 1.0 column is
+release_02's (`b578fca`).
 
-The project's own checks on release_02's layout: the four-state reset check,
-the scan shift through 16 chains of 24,478 flops and its self-test, the
-SLVT share (22.8%) and the utilization (53.37% at the start, 55.8% final)
-pass; the clock check fails on the register skew of core_clk, 129.4 ps at
-SS against the specification's 89 ps, with the insertion at 580.4 ps
-inside its 600 ps limit (pending row clock_skew at `b578fca`).
+What is open:
 
-`make gds` took 3 h 51 min and the whole `make signoff` 5 h 6 min (exit
-2 for the failed clock check; largest resident size 48.95 GB by `/usr/bin/time`) on 15 cores; the
-router peaked at 47.8 GB and needs swap beside this 47 GB machine
-(release_02, section 3).
+- **Repeatability.** Release 1.0 repeated route_08 exactly, but release_04
+  and route_11, which ran the same flow scripts on equal databases up to
+  the tree, differ in the global-route guides of two nets
+  (`u_front.u_seeder/_02639_` and `u_front.u_seeder/net19764`) and from
+  there in the whole detailed route (32,544 against 32,699 violations
+  after the router's first iteration). The cause is not found; the
+  global router has known non-determinism of this kind (OpenROAD issue
+  "Global route non-determinism in sky130hd/microwatt"). A new `make
+  signoff` from a clean checkout may therefore give a layout whose models
+  differ from the committed ones, and its rebuilt check then fails as
+  release_04's did.
+- **Router memory.** The router peaked at 47,817 MB in release_04, so the
+  route needs swap beside a 47 GB machine (the machine here has a 31 GB
+  swap file); the route stage stops at once with the figures on a machine
+  without enough memory and swap. Three attempts missed or are not yet a
+  whole route: 5-gcell workers (41.6 GB, first iteration), 4-gcell
+  workers (35.4 to 37.6 GB on a shared machine, first iteration, half
+  again as many violations), and in mem_02 the M1 to M2 rail vias at a
+  0.54 um cut pitch, which routed iterations 0 to 2 exactly as route_11
+  did at a peak of 38,873 MB at 7 threads (the stock grid at 14 threads:
+  47,825 MB). That grid is not in the flow yet: it needs its own whole
+  run with IR drop and DRC judged.
+- Hold at FF is met by 1.9 ps only, and the older items remain: the route
+  of the buffer ECO (`make eco-route`), C1's slot limit and the merged
+  stall registers.
 
-The RTL was frozen at commit `785633c`, and the outline with it (die
-309.42 x 206.28 um, core 305.10 x 201.96 um), with the C1 change of the
-design review on top (a straight track with one missed layer forms one
-seed, for a hit before the gap in the first four slots of its layer).
-The planned size is 180,000 cells: the specification's first estimate of
-50,000 was corrected after the first synthesis at 32 hit slots a layer
-gave 180,569.
+## Releases
 
-| Target (specification) | Release 1.0 (release_02, commit `b578fca`) | State |
-|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | +3.1 ps, TNS 0 (func); TT +79.8, FF +110.1 ps | met |
-| core_clk hold at SS and FF | +2.2 ps SS, +3.2 ps TT, +1.4 ps FF, both modes | met |
-| fab_clk 2.5 ns setup at SS | no failing endpoint | met |
-| Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | met |
-| Modes func and scan shift (100 MHz) | shift setup +438.8 ps at SS, hold as in function | met |
-| hit_* 400 ps in and out | no failing endpoint | met |
-| res_* 578 ps in and out, port registers near the mean | port skew 40.3 ps (0 of 94 over) | met |
-| ahb_* 1.25 ns in and out | no failing endpoint | met |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um (63,827 um2), core 305.10 x 201.96 um | met |
-| Starting utilization 53% | 53.37% start, 55.8% final (project check) | met |
-| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 violations; DRC and LVS pass | met |
-| Static IR drop within 3% per rail | 1.90% (13.3 mV) | met |
-| SLVT at most 35% of cells | 22.8% (45,036 of 197,095 cells, project check) | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized, 197,095 placed | met |
-| Worst-case event every 1,100 cycles | 1,026 cycles (bench) | met |
-| Extender stall share under 4% | 2.53% (bench) | met |
-| Slew 0.32 ns | 3 pins over at SS (386.7 ps), 23 at FF (325.6 ps), both modes | open |
-| Clock slew 60 ps at TT | 48.4 ps worst | met |
-| Clock skew and insertion (project limits 89 and 600 ps at SS) | 129.4 and 580.4 ps (project check) | skew open, insertion met |
-| Scan chains shift through | 16 chains, 24,478 flops (project check) | met |
+| Release | Built by | Run | Verdict |
+|---|---|---|---|
+| 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed) |
+| 1.0 | `make signoff` from a clean checkout of `b578fca` (with a 32 GB swap file) | release_02 | SIGNOFF OPEN: slew at 3 pins at SS and 23 at FF; project clock check 129.4 ps |
+
+A release is rebuilt from a clean checkout of its commit with
+
+    /usr/bin/time -v make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record
+
+and took 5 h 31 min for Release 1.0 (release_02 repeated on a second
+machine) and 4 h 33 min for Release 1.1 (release_04). The
+flow stages repeat exactly only at these thread counts, and Release 1.1's
+global route not always (above). The RTL was frozen at commit `785633c`,
+with the C1 change of the design review on top. The planned size is
+180,000 cells: the specification's first estimate of 50,000 was corrected
+after the first synthesis at 32 hit slots a layer gave 180,569.
 
 Closed: the specification, the reference model, the RTL of every unit with
 the C1 change, the testbench with the reset and port tests, coverage,
 mutants, the four-state reset check, the constraints by mode, the flow to
-GDS with an eco stage, the release run from a clean checkout (release_02),
-the hand-off views with their checks (the SDC views now stand alone), and
-on Release 1.0's layout timing in both modes at every corner, the port
-window, routing, DRC, LVS, IR drop and clock slew. Since Release 1.0, the
-register skew of core_clk and the slew limits are met on the first route
-of the new tree (route_09), which is not a release. Open: Release 1.1
-itself; on the new tree, a clean route with the narrowed trunk rule
-(route_10 stopped in its second iteration) and the FF hold miss at the scan_in[14] input path;
-the route of the new scan stitch; the router's memory under 40 GB for a
-whole route (37.6 GB for a first iteration with 4-gcell workers, not yet a
-whole route); the route of the buffer ECO, C1's slot limit and the merged
-stall registers.
+GDS with an eco stage, the release runs from a clean checkout, the
+hand-off views with their checks (the SDC views stand alone), and on
+Release 1.1's layout timing in both modes at every corner, the port
+window, the register skew and insertion of core_clk, every electrical
+limit, routing, DRC, LVS, IR drop and clock slew. Open: the items above.
 
-### Power
+## Power
 
-The command judges power at TT on the workload: 68.23 mW (release_02),
-with the macros at their Liberty's 18.93 mW and the specification's
+The command judges power at TT on the workload: 68.16 mW in Release 1.1
+(release_04, 15.16 mW of it the clock network) and 68.23 mW in Release
+1.0 (release_02), with the macros at their Liberty's 18.93 mW and the specification's
 assumed 16.0 mW at full read rate. The project's own analysis (`make
 power-corners`, run in release_02's checkout after its sign-off had
 written the activity) read Release 1.0's final database, its SPEF and the
 workload activity of release_02's sign-off at SS, TT and FF; its TT total
 (68.20 mW) is within 0.03 mW of the command's. The macros have a typical
 view only, so their Liberty power is the same at every corner and is an
-estimate. The table gives mW by unit (release_02).
+estimate. The table gives mW by unit for Release 1.0 (release_02); it has
+not been run on Release 1.1's layout.
 
 | Unit | SS | TT | FF |
 |---|---|---|---|
@@ -274,8 +208,11 @@ at b578fca, in 39 minutes 37 seconds at b376687 at the lowest
 priority beside the route of release_02, in 16 minutes 13 seconds at
 8df4b17 at the lowest priority beside the route of route_09, in 14
 minutes 35 seconds at 25df79e, in 13 minutes 52 seconds at e0ede5e at
-the lowest priority beside release_03's synthesis and placement, and in
-16 minutes 17 seconds at 641547c beside route_11's view checks.
+the lowest priority beside release_03's synthesis and placement, in
+16 minutes 17 seconds at 641547c beside route_11's view checks, and in
+17 minutes 0 seconds at e9914f8 at the lowest priority beside a whole
+sign-off run, with a PATH that led to Debian's python3, which refused pip
+(`.ci/run` then installed python3-pytest from apt).
 
 Other targets:
 
@@ -305,7 +242,12 @@ falling to 6 to 11 GB when it was merged, with up to 6.6 GB in swap
 the eco, finish and gds stages 14 minutes, and the whole sign-off run 51
 minutes at 12 cores. In release_02 the router peaked at 47,801 MB (largest
 sample 46.4 GB, up to 9.9 GB of swap in use with a CI run beside it), the
-route took 1 h 49 min and the eco, finish and gds stages 22 minutes. A route under 40 GB has not been found. Every
+route took 1 h 49 min and the eco, finish and gds stages 22 minutes. In
+release_04 (Release 1.1) it peaked at 47,817 MB with up to 10.7 GB of
+swap in use. A route under 40 GB has not been found: with the M1 to M2
+rail vias at a 0.54 um cut pitch the router's iterations 0 to 2 peaked
+at 38,873 MB at 7 threads and routed exactly as with the stock grid
+(mem_02), but that grid is not in the flow. Every
 worker of a batch keeps its DRC engine until the batch is merged, so the
 peak follows the workers' area and not the threads; `ROUTE_WORKER_SIZE`
 (stock 7 gcells) runs the first three iterations step by step with
@@ -339,12 +281,15 @@ the two reset synchronizers' first stages, whose hold check exists in
 shift only, until they have 20 ps of hold slack on placement parasitics,
 and then repairs the other shift hold misses with `repair_timing -hold`
 and a false hold path from the input ports that only this session reads.
-The second (flow/global_route.tcl) routes globally and repairs slew, load,
-setup and hold with the functional SDC. Since commit `6fc68d4` it repairs
-slew with a margin of 25% (15% before) and again after the setup and hold
-repair, because on route_08 long nets read up to 1.45 times their
-estimated wire capacitance once extracted (grt_06); no routed layout has
-this change yet.
+The second (flow/global_route.tcl) first buffers, at the driver, every
+register pin whose hold from an input port is under 25 ps on placement
+parasitics (flow/port_hold.tcl, hold_01; 97 pins took 213 buffers in
+release_04), then routes globally and repairs slew, load, setup and hold
+with the functional SDC. Since commit `6fc68d4` it repairs slew with a
+margin of 25% (15% before) and again after the setup and hold repair,
+because on route_08 long nets read up to 1.45 times their estimated wire
+capacitance once extracted (grt_06); route_11 and release_04 ended with no
+slew, load or fanout miss at any corner.
 
 The eco stage of `make gds` (flow/eco_swap.tcl) swaps cells between their
 LVT and SLVT twins on the routed database, which changes no wire. Each of

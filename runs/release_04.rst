@@ -201,4 +201,8 @@ the committed one. The layout picture doc/images/mtr_route.png was drawn
 from this run's GDS by flow/route_picture.py, with the command of ``make
 picture`` run in this run's checkout after the GDS stage. The router's
 memory samples and the database comparison of section 6 were taken
-outside the repository; sections 3 and 6 give them.
+outside the repository; sections 3 and 6 give them. The README's power
+table by unit comes from ``make power-corners
+POWER_REFERENCE=build/signoff/mtr/power/instances.tsv`` in this run's
+checkout after its sign-off (7 min 29 s; TT instance table 52.13 mW
+against the sign-off's 52.16 mW).

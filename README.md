@@ -128,32 +128,40 @@ limit, routing, DRC, LVS, IR drop and clock slew. Open: the items above.
 
 The command judges power at TT on the workload: 68.16 mW in Release 1.1
 (release_04, 15.16 mW of it the clock network) and 68.23 mW in Release
-1.0 (release_02), with the macros at their Liberty's 18.93 mW and the specification's
-assumed 16.0 mW at full read rate. The project's own analysis (`make
-power-corners`, run in release_02's checkout after its sign-off had
-written the activity) read Release 1.0's final database, its SPEF and the
-workload activity of release_02's sign-off at SS, TT and FF; its TT total
-(68.20 mW) is within 0.03 mW of the command's. The macros have a typical
-view only, so their Liberty power is the same at every corner and is an
-estimate. The table gives mW by unit for Release 1.0 (release_02); it has
-not been run on Release 1.1's layout.
+1.0 (release_02, clock network 15.27 mW), with the macros at their
+Liberty's 18.93 mW and the specification's assumed 16.0 mW at full read
+rate. The project's own analysis (`make power-corners
+POWER_REFERENCE=build/signoff/mtr/power/instances.tsv`, run in
+release_04's checkout after its sign-off had written the workload
+activity; 7 min 29 s) read Release 1.1's final database, its SPEF and
+that activity at SS, TT and FF; its TT instance table (52.13 mW) is within
+0.03 mW of the command's (52.16 mW). The macros have a typical view only,
+so their Liberty power is the same at every corner and is an estimate. The
+table gives mW by unit for Release 1.1 (release_04), with Release 1.0's TT
+figures (release_02) beside it.
 
-| Unit | SS | TT | FF |
-|---|---|---|---|
-| SRAM macros (Liberty only) | 18.93 | 18.93 | 18.93 |
-| clock tree | 11.59 | 13.94 | 18.90 |
-| front (ingest, isolation, staging, seeder) | 9.10 | 9.24 | 11.89 |
-| extender | 6.76 | 6.24 | 7.92 |
-| fitter | 2.21 | 1.32 | 1.61 |
-| hit-list read and registers | 1.05 | 1.18 | 1.51 |
-| top level, stall, resets and repair buffers | 0.98 | 1.04 | 1.39 |
-| configuration and counters | 0.43 | 0.27 | 0.34 |
-| AHB slave | 0.04 | 0.05 | 0.06 |
-| total of the instance table | 51.11 | 52.20 | 62.55 |
-| with the assumed macro power (16 mW) | 67.11 | 68.20 | 78.55 |
-| macro share | 52.1% | 51.2% | 44.5% |
+| Unit | SS | TT | FF | TT, Release 1.0 |
+|---|---|---|---|---|
+| SRAM macros (Liberty only) | 18.93 | 18.93 | 18.93 | 18.93 |
+| front (ingest, isolation, staging, seeder) | 9.29 | 9.35 | 12.15 | 9.24 |
+| clock tree buffers | 9.14 | 11.56 | 15.46 | 13.94 |
+| extender | 8.30 | 8.11 | 10.48 | 6.24 |
+| fitter | 2.57 | 1.66 | 2.12 | 1.32 |
+| hit-list read and registers | 1.45 | 1.68 | 2.19 | 1.18 |
+| configuration and counters | 0.66 | 0.48 | 0.68 | 0.27 |
+| top level, stall, resets and repair buffers | 0.44 | 0.32 | 0.40 | 1.04 |
+| AHB slave | 0.04 | 0.05 | 0.06 | 0.05 |
+| total of the instance table | 50.83 | 52.13 | 62.46 | 52.20 |
+| with the assumed macro power (16 mW) | 66.83 | 68.13 | 78.46 | 68.20 |
+| macro share | 52.3% | 51.3% | 44.5% | 51.2% |
 
-Leakage is 6.33 mW at SS, 1.56 mW at TT and 1.25 mW at FF.
+Leakage is 6.17 mW at SS, 1.54 mW at TT and 1.24 mW at FF (Release 1.0:
+6.33, 1.56 and 1.25 mW). A cell counts to the unit whose name it carries
+(scripts/power_by_unit.py). The clock tree row holds the tree's own
+buffers; the clock gates and, in Release 1.1, their 1,566 clones count to
+their units, so part of the clock network moved from that row into the
+units' rows, and the command's clock network figure (15.27 to 15.16 mW) is
+the one to compare.
 
 ## Size and HIT_SLOTS
 

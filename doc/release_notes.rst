@@ -100,8 +100,9 @@ make signoff, wall time                    5 h 6 min       4 h 33 min
   committed ones, and the rebuilt check then fails.
 - Router memory: 47,817 MB at its peak, so the route needs swap beside a
   47 GB machine. The best attempt (mem_02: the M1 to M2 rail vias at a
-  0.54 um cut pitch, 38,873 MB at 7 threads over iterations 0 to 2, the
-  same violations as the stock grid) is not in the flow.
+  0.54 um cut pitch, 38,873 MB at 7 threads over iterations 0 to 2 and
+  40,306 MB at 14 threads in iteration 0, the same violations as the
+  stock grid) is not in the flow.
 - Hold at FF is met by 1.9 ps.
 
 1.1.5 Rebuilding

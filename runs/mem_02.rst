@@ -24,7 +24,7 @@ to M2 connection with far fewer cuts.
 2 Runs
 ======
 
-Both attempts ran on route_11's global-route database (the build of
+The first two attempts ran on route_11's global-route database (the build of
 release_03 carried on at ``eabad20``, ``5_grt.odb``), through
 ``scripts/route_memory_trial.sh`` (``/usr/bin/time -v``, jemalloc, a
 sample of the resident size each minute) at 7 threads, beside the
@@ -70,6 +70,8 @@ rail_vias        7        399,337    37,901 MB    38,810,728   32,718 / - /
 rail_pitch       7        759,817    38,873 MB    39,805,572   32,699 /
 (0.54 um)                            (it. 0 and   kB           3,431 /
                                      1)                        1,911
+rail_pitch       14       759,817    40,306 MB    41,273,804   32,699 / - /
+(0.54 um)                            (it. 0)      kB           -
 ===============  =======  =========  ===========  ===========  ============
 
 With cuts at 0.54 um the router found exactly route_11's violations
@@ -80,26 +82,28 @@ every stock route. The iterations took 25 min 36 s, 31 min 45 s and 13
 min 39 s at 7 threads (14 min 48 s, 18 min 20 s and 7 min 24 s in
 route_11 at 14 threads); the trial took 1 h 21 min 23 s in all.
 
-The comparison is not clean in one respect: the stock figure is at 14
-threads and the trials at 7. Each thread routes one worker at a time with
-its full routing grid, beside the batch's finished workers, so part of
-the peak follows the threads. Earlier runs put that part at about 0.4 GB
-a thread (the first iteration peaked at 46.7 GB at 14 threads in
-route_05 and 45.0 GB at 10 in route_06, on different databases), which
-would put the stock grid at about 45 GB at 7 threads and the saving of
-the 0.54 um pitch at about 6 GB. No stock route at 7 threads has been
-measured on this database.
+The first two attempts ran at 7 threads and the stock figure is at 14.
+A third attempt, after release_04 had ended (beside only the two-thread
+power analysis of release_04 in its first 8 minutes), ran ``rail_pitch`` at the route stage's 14 threads for iteration
+0 (``MTR_TRIAL_END_ITER=0 TRIAL_THREADS=14``, 18 min 31 s in all, 13 min
+4 s for the iteration, 108 major page faults and no swap in use): the
+same 32,699 violations and a peak of 40,306 MB, against 47,825 MB for
+route_11's stock grid in the same iteration at the same thread count.
+The 0.54 um pitch thus saves 7.5 GB (16%) at 14 threads, and the
+threads account for 1.4 GB between 7 and 14.
 
 4 Conclusion and Open
 =====================
 
 Sparse rail cuts are the first change found that lowers the peak without
-changing the route: at 7 threads the router held 38.9 GB over its three
-heaviest iterations, under the 40 GB goal without swap. At the route
-stage's 14 threads the same grid is estimated at about 42 GB, which
-misses. The change is not in the flow: it alters the power grid, so it
-needs its own whole run from the pdn stage with IR drop and DRC judged by
-the sign-off, and Release 1.1 (release_04) was already running on the
-stock grid. The next step is that run with ``-cut_pitch 0.54`` on the M1
-to M2 connection, and the route stage at 7 to 8 threads or the 14-thread
-peak measured first; route time then rises by about 30 minutes.
+changing the route. At the route stage's 14 threads the router's first
+iteration peaked at 40,306 MB (41,273,804 kB resident), 306 MB over 40,000
+MB, against 47,825 MB with the stock grid; at 7 threads iterations 0 to 2
+held 38,873 MB. The change is not in the flow: it alters the power grid,
+so it needs its own whole run from the pdn stage with IR drop and DRC
+judged by the sign-off, and Release 1.1 (release_04) was already running
+on the stock grid. The next step is that run with ``-cut_pitch 0.54`` on
+the M1 to M2 connection (or a wider pitch, since the rail's V1 cuts still
+hold 0.36 million of the 0.76 million V1 shapes), with the route stage at
+fewer threads if the 14-thread peak stays over 40 GB; at 7 threads the
+router's three heaviest iterations took 31 minutes longer.

@@ -299,9 +299,10 @@ route_11    release_03's build carried on from the global-route stage at
             SIGNOFF FAIL only on the stale pending rows, the committed
             Liberty models and the record of Release 1.0 (route_11.rst)
 mem_02      router's memory with the M1 to M2 rail vias at a 0.54 um cut
-            pitch on route_11's global route (7 threads): violations
-            after iterations 0 to 2 equal route_11's, peak 38,873 MB
-            against 47,825 MB stock at 14 threads (mem_02.rst)
+            pitch on route_11's global route: violations after
+            iterations 0 to 2 equal route_11's; peak 38,873 MB at 7
+            threads, and 40,306 MB at 14 against 47,825 MB stock in
+            iteration 0 (mem_02.rst)
 release_04  Release 1.1: make signoff from a clean checkout of a6545d4:
             router clean after iteration 6 (peak 47,817 MB), setup +7.5
             ps at SS, hold +1.9 ps at FF, clock skew 72.9 ps and insertion

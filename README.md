@@ -89,9 +89,10 @@ What is open:
   workers (35.4 to 37.6 GB on a shared machine, first iteration, half
   again as many violations), and in mem_02 the M1 to M2 rail vias at a
   0.54 um cut pitch, which routed iterations 0 to 2 exactly as route_11
-  did at a peak of 38,873 MB at 7 threads (the stock grid at 14 threads:
-  47,825 MB). That grid is not in the flow yet: it needs its own whole
-  run with IR drop and DRC judged.
+  did, at a peak of 38,873 MB at 7 threads, and iteration 0 at 40,306 MB
+  at the stage's 14 threads (the stock grid: 47,825 MB). That grid is not
+  in the flow yet: it needs its own whole run with IR drop and DRC
+  judged.
 - Hold at FF is met by 1.9 ps only, and the older items remain: the route
   of the buffer ECO (`make eco-route`), C1's slot limit and the merged
   stall registers.
@@ -254,7 +255,8 @@ route took 1 h 49 min and the eco, finish and gds stages 22 minutes. In
 release_04 (Release 1.1) it peaked at 47,817 MB with up to 10.7 GB of
 swap in use. A route under 40 GB has not been found: with the M1 to M2
 rail vias at a 0.54 um cut pitch the router's iterations 0 to 2 peaked
-at 38,873 MB at 7 threads and routed exactly as with the stock grid
+at 38,873 MB at 7 threads and routed exactly as with the stock grid, and
+its iteration 0 at 14 threads peaked at 40,306 MB against 47,825 MB
 (mem_02), but that grid is not in the flow. Every
 worker of a batch keeps its DRC engine until the batch is merged, so the
 peak follows the workers' area and not the threads; `ROUTE_WORKER_SIZE`

@@ -17,10 +17,10 @@ the SPEF that the Hand-off Views document describes (section 1). These notes
 give what is needed to place, clock, reset, power and test the block
 without reading its RTL.
 
-The block is not signed off. Figures that name a run come from that run's
-record in ``runs/`` and must be replaced by those of the signed-off layout
-when it exists. Figures that rest on the SRAM macros' typical-only Liberty
-view are estimates.
+These notes describe Release 1.1, the layout of run release_04, which is
+signed off (SIGNOFF PASS). Figures that name a run come from that run's
+record in ``runs/``. Figures that rest on the SRAM macros' typical-only
+Liberty view are estimates.
 
 2 Outline and Orientation
 =========================
@@ -95,7 +95,9 @@ in the Interface document.
 ========
 
 The block has the two clocks listed below. They are asynchronous, so the
-chip top need not align them or keep a phase between them.
+chip top need not align them or keep a phase between them. In function
+``core_clk`` runs at 1.125 GHz and ``fab_clk`` at 400 MHz or slower, in any
+phase.
 
 ========  ============  ===============  ===============================
 Clock     Function      Scan shift       Reaches
@@ -117,27 +119,24 @@ chip top applies its own.
 -------------------
 
 The chip top balances its tree to the block's registers, whose clock
-arrives one insertion delay after the pin. The latest recorded figures
-are listed below. They are late arrivals at SS, measured from the clock
-pin, and belong to those runs only.
+arrives one insertion delay after the pin. The figures of Release 1.1 are
+listed below. They are late arrivals at SS, measured from the clock pin.
 
 ==========  ===================  ===========  =================  ===========
 Run         Parasitics           Clock        Register arrival   Spread
 ==========  ===================  ===========  =================  ===========
-release_02  extracted, release   core_clk     451.0 to 580.4 ps  129.4 ps
-                                              (mean 519.8 ps)
-release_02  extracted, release   core_clk     527.7 to 536.9 ps  9.2 ps
+release_04  extracted, release   core_clk     306.7 to 379.6 ps  72.9 ps
+                                              (mean 349.3 ps)
+release_04  extracted, release   core_clk     328.1 to 362.9 ps  34.8 ps
                                  SRAM pins
-release_02  extracted, release   fab_clk      109.5 to 118.0 ps  8.5 ps
-                                              (mean 113.8 ps)
+release_04  extracted, release   fab_clk      109.0 to 114.9 ps  5.9 ps
+                                              (mean 112.1 ps)
 ==========  ===================  ===========  =================  ===========
 
-The spread is larger than the project's own limit of 89 ps at SS, because
-the branches behind the 317 clock gates arrive after the free ones (section
-10); the latest register is inside the 600 ps limit. The figures are the
-project's clock check on release_02's extracted layout (Release 1.0). The Liberty
-models carry the shortest and longest tree path of each clock (Hand-off
-Views, section 5), and those of the signed-off layout replace this table.
+The spread is inside the project's limit of 89 ps at SS, and the latest
+register inside the 600 ps limit. The figures are the project's clock check
+on release_04's extracted layout. The Liberty models carry the shortest and
+longest tree path of each clock (Hand-off Views, section 5).
 
 5 Port Budgets
 ==============
@@ -229,24 +228,25 @@ section 3).
 ======
 
 Every flop is a scan flop, and sixteen chains are stitched after placement.
-The chains of run signoff_03's final netlist are listed below.
+The chains of Release 1.1 (run release_04) are listed below.
 
-========  ========  ========  ================  ==============
-Chains    Clock     Length    Ports             Output polarity
-========  ========  ========  ================  ==============
-0 to 14   core_clk  1,614     scan_in[0:14],    as the input
-                              scan_out[0:14]
-15        fab_clk   94        scan_in[15],      as the input
-                              scan_out[15]
-========  ========  ========  ================  ==============
+========  ========  ==============  ================
+Chains    Clock     Flops           Ports
+========  ========  ==============  ================
+0 to 14   core_clk  24,384 in all   scan_in[0:14],
+                                    scan_out[0:14]
+15        fab_clk   94              scan_in[15],
+                                    scan_out[15]
+========  ========  ==============  ================
 
-The 24,304 flops are SDFH cells, whose single output QN inverts, so a chain
-of even length returns its input unchanged. No chain crosses a clock domain,
-so no lock-up latch is needed, and no chain ends on the first stage of a
-synchronizer. The order of the flops in each chain is written when the
-chains are stitched, to ``build/flow/scan_chains.txt``. That file is not
-among the hand-off views, so it must be passed to the chip's test flow
-beside them.
+The 24,478 flops are SDFH cells, whose single output QN inverts, so a chain
+of even length returns its input unchanged and one of odd length returns it
+inverted. No chain crosses a clock domain, so no lock-up latch is needed,
+and no chain ends on the first stage of a synchronizer. The length of each
+chain and the order of its flops are written to
+``build/flow/scan_chains.txt`` when the clock tree stage moves the chain
+ends. That file is not among the hand-off views, so it must be passed to
+the chip's test flow beside them.
 
 For shift, ``scan_en`` is held at 1, both clocks run at 10 ns and both reset
 pins are held high. ``scan_en`` also holds every clock gate open. It must
@@ -257,9 +257,11 @@ shift simulation shifts every chain of the final netlist in this setup
 8 Power
 =======
 
-Signals route on M1 to M7, and M8 and M9 carry VDD and VSS as a mesh. The
-supply pins of the abstract are the vertical M9 straps listed below, which
-run from y 2.151 to 204.129 um.
+Signals route on M1 to M7, and M8 and M9 carry VDD and VSS as a mesh. M7
+also holds straps of both supplies, 0.544 um wide at a 10.8 um pitch, which
+join M6 to M8, so M7 signals run between them. The supply pins of the
+abstract are the vertical M9 straps listed below, which run from y 2.151 to
+204.129 um.
 
 ====  ======  ==========  ===========  ===================================
 Net   Straps  Width (um)  Pitch (um)   Centres (um)
@@ -295,14 +297,13 @@ fakeram7_64x256   4      3 mW                       12 mW
 fakeram_256x64    2      2 mW                       4 mW
 ================  =====  =========================  ===========
 
-In the release run release_02 the block drew 68.23 mW at TT on the
-workload, and the static drop was 1.25% on VDD and 1.90% on VSS against the
-specification's limit of 3% per rail. That limit is shared with the chip
+In the release run release_04 the block drew 68.16 mW at TT on the
+workload, and the static drop of the worse rail was 1.77% (12.4 mV) against
+the specification's limit of 3% per rail. That limit is shared with the chip
 level, because the drops of the chip's grid, bumps and package add to the
-block's own. The chip level may therefore add at most 1.75% on VDD and
-1.10% on VSS by the release_02 figures, and VSS is the tighter rail. Should
-the chip need a larger share, the block's straps over the macro cluster are
-the first to widen. The block's figures hold only for feeds at the bump
+block's own. The chip level may therefore add at most 1.23% on either rail.
+Should the chip need a larger share, the block's straps over the macro
+cluster are the first to widen. The block's figures hold only for feeds at the bump
 positions above, and a chip with another bump array must run the block's IR
 check again with its own points.
 
@@ -312,28 +313,23 @@ check again with its own points.
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
 The specification allows SLVT on at most 35% of the cells. In the release
-run release_02 the share was 22.8% (45,036 of 197,095 cells).
+run release_04 the share was 23.0% (44,494 of 193,790 cells).
 
-10 Known Misses
+10 Known Limits
 ===============
 
-The block is handed off with the open items below, taken from the sign-off
-configuration's pending list (``signoff/pending``). Release 1.0
-(release_02, commit ``b578fca``) ended in SIGNOFF OPEN with every path
-met in both modes at every corner and the port registers within 40.3 ps
-of the mean; the first release run, release_01, had also missed one FF
-hold endpoint at an SRAM input and the port window of core_clk, which
-later commits closed. The figures below are release_02's.
+Release 1.1 passed every check of the sign-off, and its pending list is
+empty. The limits below remain, with their effect on integration.
 
 ============  =================================================================
 Item          Figure and effect on integration
 ============  =================================================================
-electrical    Slew over the 320 ps limit inside the block: 3 pins at SS
-              (386.7 ps on a scan link, 376.7 ps on a hit-list net) and 23
-              pins at FF (up to 325.6 ps on a seeder net and on the fit
-              queue gates' scan enable), both modes. No port is affected;
-              the timing of these paths is met at every corner.
-clock_skew    core_clk register spread 129.4 ps at SS against the project's
-              89 ps; insertion 580.4 ps meets its 600 ps. The chip's tree
-              takes them from the Liberty models as they are.
+hold at FF    The worst hold slack inside the block is +1.9 ps at FF (+17.0
+              ps at SS, +9.7 ps at TT). Paths across the block's edge are
+              timed by the chip top from the Liberty models.
+seeded mark   A straight track with one missed layer forms a second seed
+              when its hit before the gap took slot 4 or above of its layer
+              (Specification, section 4). Its two candidates can both be
+              accepted, so the track counts twice towards the result's count
+              and the veto.
 ============  =================================================================

@@ -33,7 +33,7 @@ Reset lengths and latencies are given in the Specification, section 8.
 The hit stream is a valid/ready interface on ``core_clk``. A word transfers in
 each cycle in which ``hit_valid`` and ``hit_ready`` are both high. The source
 must hold a word and its flags stable while ``hit_valid`` is high and
-``hit_ready`` is low.
+``hit_ready`` is low. ``hit_valid`` may fall before its word transfers.
 
 ==========  ===  =====  =========================================================
 Port        Dir  Width  Description
@@ -107,9 +107,16 @@ A transfer ends with ERROR and has no effect when
 The fab side decides the size, alignment, address and read-only cases
 without a request to the core. The core decides the class T case and answers
 with an error. ``ahb_hrdata`` is 0 except in the last cycle of an OKAY read.
-A read that follows an idle bus completes after five or six wait states, and
-one directly behind another transfer after seven or eight, because the
-bridge first finishes the previous handshake.
+At 400 MHz ``fab_clk`` and 1.125 GHz ``core_clk``, a read or write that
+reaches the core completes after five or six wait states when its address
+phase comes two or more cycles after the last cycle of the previous transfer
+to the slave. Closer to that transfer, the bridge first finishes the
+previous handshake. An address phase in the cycle right after it, or in the
+last cycle of a transfer that ended with ERROR, gives five to seven wait
+states, and one in the last cycle of an OKAY transfer gives six to eight. A
+transfer that the core refuses has the same wait states, and the first
+cycle of its ERROR response, in which ``ahb_hreadyout`` is also low, comes
+after them.
 
 4.2 Register map
 ----------------
@@ -144,8 +151,11 @@ Address                  Name        Class  Fields
 
 A GEOM_HIGH write stores the entry at the address before the increment.
 STATUS.IDLE, and the class T check, use the idle state of the previous core
-cycle. A counter shows an event two cycles after it. TRACKS adds the count of
-each sent result, and VETOES counts sent results with the veto set.
+cycle. A counter shows an event two cycles after it. ISOLATED shows a hit
+five cycles after HITS does, and SLOT_OVERFLOWS six. SEEDS and
+SEED_OVERFLOWS show a seed twelve cycles after HITS shows its base hit.
+TRACKS adds the count of each sent result, and VETOES counts sent results
+with the veto set.
 
 STATUS.IDLE is set when no event is in ingest, in extension, in the fit or
 event queue, or waiting for a credit. The counters are listed below, by
@@ -193,6 +203,11 @@ first transfer after a core reset ends      ERROR until the slave sees the
                                             4 fab_clk periods after the pin),
                                             normal after that
 ==========================================  =================================
+
+A transfer that meets either reset gets its ERROR as soon as the slave sees
+the reset, and never waits for the reset to end. The slave sees a fab reset
+two ``fab_clk`` edges after ``fab_rst_n`` falls, and a core reset up to 3
+``core_clk`` plus 4 ``fab_clk`` periods after ``core_rst_n`` falls.
 
 The core side acts only on a request that rises after its own reset ends.
 Address, data and direction of a request are held from the request until the

@@ -255,7 +255,8 @@ The extension of an event starts when its last layer word has been written,
 the extender has finished the previous event and the event queue can take an
 entry (section 6.3). The event's seeds then enter the free slots at
 consecutive positions. The extension ends at the E8 of the step that ends
-the event's last candidate, when the seed queue is empty. The used mask is
+the event's last candidate, when the seed queue is empty. An event without
+seeds ends its extension in its first cycle without stall. The used mask is
 then cleared and the bank is released, so the mask always belongs to one
 event and the first seed of the next event sees an empty mask.
 
@@ -280,9 +281,10 @@ For each view, with the x view shown,
 
 A candidate is accepted when ``n >= MIN_HITS`` and
 ``Qx + Qy <= FIT_THRESHOLD * (n - 2) * D``. ``Q / D`` is the residual sum of
-squares of the straight-line fit in that view, so the test compares the
-fit's chi-square per degree of freedom with FIT_THRESHOLD in units of
-(0.25 mm)^2 without a divider. With ``n`` up to 32 and ``z`` up to 4,095,
+squares of the straight-line fit in that view, so FIT_THRESHOLD bounds the
+summed residuals of both views per ``n - 2``, which is twice the chi-square
+per degree of freedom of the two-view fit, in units of (0.25 mm)^2 and
+without a divider. With ``n`` up to 32 and ``z`` up to 4,095,
 ``D`` is below 2^34 and every product is below 2^63.
 
 The fitter evaluates the test as one sum of 13 products on a shared 36 x 36
@@ -625,14 +627,15 @@ Every flop is swapped for a scan flop after the floorplan, and sixteen chains
 are stitched after placement. Each chain takes a strip of the core from west
 to east, and inside it the flops are grouped by the clock net that they sit
 on (a gate's output or the root) and ordered by location within each group,
-so that a shift path stays inside one branch of the tree. In the layout of
-signoff_03, chains 0 to 14 hold the 24,210 ``core_clk`` flops in lengths of
-1,614, and chain 15 holds the 94
-``fab_clk`` flops. No chain ends on the first stage of a synchronizer.
+so that a shift path stays inside one branch of the tree. Chains 0 to 14
+share the ``core_clk`` flops (24,384 in Release 1.1), and chain 15 holds
+the 94 ``fab_clk`` flops. No chain ends on the first stage of a
+synchronizer.
 
 11.5 Power grid
 ---------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh joined
-through via stacks. M7 carries signals only. Each macro's M4 supply pins are
-strapped on M5.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9
+mesh. M2 joins M5 through via stacks. The M7 straps carry both supplies,
+0.544 um wide at a 10.8 um pitch, and join M6 to M8, and M7 carries signals
+between them. Each macro's M4 supply pins are strapped on M5.

@@ -134,8 +134,9 @@ that carries the fix.
        back, inside twice its seed window, so a track with one missed layer
        forms one seed. This was changed after the RTL freeze (Specification
        11.1). A track whose hit before the gap sits in slot 4 or above
-       still forms a second seed, because comparing all 32 slots took the
-       start utilization to 54.34% on the frozen core.
+       still forms a second seed, because comparing all 32 slots in both
+       of the seeder's paths takes the start utilization to 54.63% by the
+       floorplan check on the frozen core (run carry_01).
      - cases one_track, one_track_gap, one_track_gap_low and
        one_track_gap_edges (run 4),
        random_1 and random_2 (runs 2 and 3)

@@ -310,4 +310,10 @@ release_04  Release 1.1: make signoff from a clean checkout of a6545d4:
             electrical miss; SIGNOFF FAIL on rebuilt only (route_11's
             committed models; two nets' global route differs from
             route_11's) (release_04.rst)
+carry_01    the seeded mark from every slot of layer L - 2, floorplan and
+            placement trials: both seeder paths at 32 slots start at
+            54.63% by the floorplan check (54.31% with the dead logic
+            removed) against 53.0 +/- 0.5, placed WNS -35.9 ps on
+            res_data ports; path (a) alone 53.47%; not routed
+            (carry_01.rst)
 ==========  =================================================================

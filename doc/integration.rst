@@ -228,25 +228,26 @@ section 3).
 ======
 
 Every flop is a scan flop, and sixteen chains are stitched after placement.
-The chains of Release 1.1 (run release_04) are listed below.
+The stitch cuts each clock's flops into chains of equal count, so the
+lengths follow from the flop counts. The chains of Release 1.1 (run
+release_04, 24,384 ``core_clk`` and 94 ``fab_clk`` flops) are listed below.
 
-========  ========  ==============  ================
-Chains    Clock     Flops           Ports
-========  ========  ==============  ================
-0 to 14   core_clk  24,384 in all   scan_in[0:14],
-                                    scan_out[0:14]
-15        fab_clk   94              scan_in[15],
-                                    scan_out[15]
-========  ========  ==============  ================
+==================================  ========  ======  ==============
+Chains                              Clock     Length  Output polarity
+==================================  ========  ======  ==============
+0, 2, 5, 7, 10, 12                  core_clk  1,625   inverted
+1, 3, 4, 6, 8, 9, 11, 13, 14        core_clk  1,626   as the input
+15                                  fab_clk   94      as the input
+==================================  ========  ======  ==============
 
-The 24,478 flops are SDFH cells, whose single output QN inverts, so a chain
-of even length returns its input unchanged and one of odd length returns it
-inverted. No chain crosses a clock domain, so no lock-up latch is needed,
-and no chain ends on the first stage of a synchronizer. The length of each
-chain and the order of its flops are written to
-``build/flow/scan_chains.txt`` when the clock tree stage moves the chain
-ends. That file is not among the hand-off views, so it must be passed to
-the chip's test flow beside them.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 24,478 flops
+are SDFH cells, whose single output QN inverts, so a chain of even length
+returns its input unchanged and one of odd length returns it inverted. No
+chain crosses a clock domain, so no lock-up latch is needed, and no chain
+ends on the first stage of a synchronizer. The order of the flops in each
+chain is written to ``build/flow/scan_chains.txt`` when the clock tree stage
+moves the chain ends. That file is not among the hand-off views, so it must
+be passed to the chip's test flow beside them.
 
 For shift, ``scan_en`` is held at 1, both clocks run at 10 ns and both reset
 pins are held high. ``scan_en`` also holds every clock gate open. It must

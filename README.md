@@ -93,9 +93,20 @@ What is open:
   at the stage's 14 threads (the stock grid: 47,825 MB). That grid is not
   in the flow yet: it needs its own whole run with IR drop and DRC
   judged.
+- **C1's slot limit.** A straight track with one missed layer whose hit
+  before the gap sits in slot 4 or above of its layer forms a second seed
+  and can count twice (Specification, section 4). Searching every slot of
+  the layer two back in both of the seeder's paths starts at 54.63% by the
+  floorplan check (54.31% with the dead logic of netlist_01 removed)
+  against the frozen outline's 53.0 +/- 0.5, since the 28 more older-word
+  slots and their box compares take 775 um2 (run carry_01). Branch
+  `c1-all-slots` holds that change with its case `one_track_gap_slots`,
+  which fails on this RTL, and branch `c1-skip-path` the part that fits
+  (layer L - 1 absent only, 53.47%). Neither is merged or laid out: the
+  complete change needs a decision on the start utilization or the
+  outline.
 - Hold at FF is met by 1.9 ps only, and the older items remain: the route
-  of the buffer ECO (`make eco-route`), C1's slot limit and the merged
-  stall registers.
+  of the buffer ECO (`make eco-route`) and the merged stall registers.
 
 ## Releases
 

@@ -300,13 +300,16 @@ fakeram_256x64    2      2 mW                       4 mW
 
 In the release run release_04 the block drew 68.16 mW at TT on the
 workload, and the static drop of the worse rail was 1.77% (12.4 mV) against
-the specification's limit of 3% per rail. That limit is shared with the chip
-level, because the drops of the chip's grid, bumps and package add to the
-block's own. The chip level may therefore add at most 1.23% on either rail.
-Should the chip need a larger share, the block's straps over the macro
-cluster are the first to widen. The block's figures hold only for feeds at the bump
-positions above, and a chip with another bump array must run the block's IR
-check again with its own points.
+the specification's limit of 3% per rail. The rebuild rebuild_01, whose
+cells and grid equal release_04's and whose routing differs, gave the same
+1.77% on VSS, at a geometry macro, and 0.85% on VDD. The limit is shared
+with the chip level, because the drops of the chip's grid, bumps and
+package add to the block's own. The chip level may therefore add at most
+1.23% on VSS by these figures. Should the chip need a larger share, the
+block's straps over the macro cluster are the first to widen. The block's
+figures hold only for feeds at the bump positions above, and a chip with
+another bump array must run the block's IR check again with its own
+points.
 
 9 Threshold Voltages
 ====================

@@ -316,4 +316,11 @@ carry_01    the seeded mark from every slot of layer L - 2, floorplan and
             removed) against 53.0 +/- 0.5, placed WNS -35.9 ps on
             res_data ports; path (a) alone 53.47%; not routed
             (carry_01.rst)
+rebuild_01  Release 1.1 rebuilt by make signoff from a clean checkout of
+            2197d3e (flow of a6545d4) on a new machine: router clean after
+            iteration 6 (peak 47,810 MB), violations and Liberty models
+            equal to route_11's, setup +7.7 ps at SS, hold +1.5 ps at FF;
+            SIGNOFF FAIL on rebuilt only (release_04's committed models);
+            a second global route from its tree database gave the same
+            guides on every net (rebuild_01.rst)
 ==========  =================================================================

@@ -75,16 +75,21 @@ What is open:
   the tree, differ in the global-route guides of two nets
   (`u_front.u_seeder/_02639_` and `u_front.u_seeder/net19764`) and from
   there in the whole detailed route (32,544 against 32,699 violations
-  after the router's first iteration). The cause is not found; the
+  after the router's first iteration). A rebuild from a clean checkout on
+  a new machine (run rebuild_01) repeated route_11: its router's
+  violations and its Liberty models equal route_11's byte for byte, so its
+  rebuilt check failed against Release 1.1's committed models (release_04's,
+  3 entries at FF and 7 at SS), while every other check passed. A second
+  global-route stage run beside it from a copy of its tree database gave
+  the same guides on all 195,043 nets. Release 1.1's layout is therefore
+  the outlier of four global routes, and the cause is not found; the
   global router has known non-determinism of this kind (OpenROAD issue
-  "Global route non-determinism in sky130hd/microwatt"). A new `make
-  signoff` from a clean checkout may therefore give a layout whose models
-  differ from the committed ones, and its rebuilt check then fails as
-  release_04's did.
+  "Global route non-determinism in sky130hd/microwatt").
 - **Router memory.** The router peaked at 47,817 MB in release_04, so the
-  route needs swap beside a 47 GB machine (the machine here has a 31 GB
-  swap file); the route stage stops at once with the figures on a machine
-  without enough memory and swap. Three attempts missed or are not yet a
+  route needs swap beside a 47 GB machine (a 32 GB swap file was added to
+  each machine here, and rebuild_01's router peaked at 47,810 MB with up to
+  4.4 GB of it in use); the route stage stops at once with the figures on a
+  machine without enough memory and swap. Three attempts missed or are not yet a
   whole route: 5-gcell workers (41.6 GB, first iteration), 4-gcell
   workers (35.4 to 37.6 GB on a shared machine, first iteration, half
   again as many violations), and in mem_02 the M1 to M2 rail vias at a
@@ -112,7 +117,7 @@ What is open:
 
 | Release | Built by | Run | Verdict |
 |---|---|---|---|
-| 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed) |
+| 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed). A rebuild (rebuild_01) gave route_11's layout and failed rebuilt against these models |
 | 1.0 | `make signoff` from a clean checkout of `b578fca` (with a 32 GB swap file) | release_02 | SIGNOFF OPEN: slew at 3 pins at SS and 23 at FF; project clock check 129.4 ps |
 
 A release is rebuilt from a clean checkout of its commit with
@@ -120,9 +125,9 @@ A release is rebuilt from a clean checkout of its commit with
     /usr/bin/time -v make signoff THREADS=8 ROUTE_THREADS=14 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record
 
 and took 5 h 31 min for Release 1.0 (release_02 repeated on a second
-machine) and 4 h 33 min for Release 1.1 (release_04). The
-flow stages repeat exactly only at these thread counts, and Release 1.1's
-global route not always (above). The RTL was frozen at commit `785633c`,
+machine) and 4 h 33 min for Release 1.1 (release_04; 4 h 42 min for its
+rebuild rebuild_01). The flow stages repeat exactly only at these thread
+counts, and Release 1.1's global route not always (above). The RTL was frozen at commit `785633c`,
 with the C1 change of the design review on top. The planned size is
 180,000 cells: the specification's first estimate of 50,000 was corrected
 after the first synthesis at 32 hit slots a layer gave 180,569.

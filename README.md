@@ -237,8 +237,9 @@ the lowest priority beside release_03's synthesis and placement, in
 16 minutes 17 seconds at 641547c beside route_11's view checks, and in
 17 minutes 0 seconds at e9914f8 at the lowest priority beside a whole
 sign-off run, with a PATH that led to Debian's python3, which refused pip
-(`.ci/run` then installed python3-pytest from apt), and in 14 minutes 18
-seconds at 770ebf9.
+(`.ci/run` then installed python3-pytest from apt), in 14 minutes 18
+seconds at 770ebf9, in 16 minutes 4 seconds at 29111eb beside rebuild_01's
+global route on a new machine, and in 19 minutes 58 seconds at 6cb1f2c.
 
 Other targets:
 

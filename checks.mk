@@ -4,10 +4,11 @@
 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIG  ?= signoff/mtr.toml
 
-include checks/layout.mk checks/scan.mk checks/views.mk
+include checks/layout.mk checks/scan.mk checks/views.mk eco/eco.mk
 
-.PHONY: model-test bench bench-random-start fourstate fourstate-selftest selftests ci signoff project-checks handoff \
+.PHONY: model-test bench bench-random-start fourstate fourstate-selftest selftests ci signoff signoff-layout project-checks handoff \
         power-corners power-corners-selftest
 
 # Reference model and generated cases
@@ -42,10 +43,10 @@ selftests: fourstate-selftest floorplan-check-selftest layout-selftests views-se
 
 # Continuous integration: checks first, then the flow through global
 # placement and legalization, without the timing drive and repair of a
-# full run
+# full run, and last the function checks of ECO c1's patched copy
 ci: PLACE_REPAIR = 0
 ci: SIGNOFF_THREADS = 8
-ci: model-test selftests fourstate bench bench-random-start floorplan-check early
+ci: model-test selftests fourstate bench bench-random-start floorplan-check early c1-ci
 
 # Whole sign-off from the GDS, then the project's own checks. Each part
 # runs even when an earlier one fails, and any failure fails the target.
@@ -56,11 +57,15 @@ ci: model-test selftests fourstate bench bench-random-start floorplan-check earl
 # MAKEFLAGS all the same.
 SIGNOFF_MISSES := build/signoff_misses.txt
 
-signoff: gds
+# The release is the ECO's layout, built in its patched copy
+signoff: c1-signoff
+
+# Sign-off of the layout in this folder's build, with SIGNOFF_CONFIG
+signoff-layout: gds
 	@rm -f $(SIGNOFF_MISSES)
 	$(MAKE) views || echo "views" >> $(SIGNOFF_MISSES)
 	mkdir -p $(BUILD)/logs; \
-	( signoff run signoff/mtr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES) ) & \
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES) ) & \
 	make -k project-checks THREADS=2 CLOCK_PARASITICS=$(BUILD)/6_final.spef > $(BUILD)/logs/project_checks.log 2>&1 \
 	    || echo "project checks" >> $(SIGNOFF_MISSES); \
 	wait; echo "project checks, from $(BUILD)/logs/project_checks.log:"; cat $(BUILD)/logs/project_checks.log

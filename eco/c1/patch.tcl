@@ -1,0 +1,360 @@
+# ----------------------------------------------------------------------------
+# patch.tcl : ECO c1 on the released placement
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_db $build/c1_start.odb
+source $platform/setRC.tcl
+read_constraints $func_sdc
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+set names [open $build/c1_instances.txt w]
+foreach inst [$block getInsts] {
+    puts $names "[$inst getName] [[$inst getMaster] getName]"
+}
+close $names
+
+set platform_lef $platform/lef
+set platform_lib $platform/lib/NLDM
+set libraries {}
+foreach group {AO INVBUF OA SIMPLE} {
+    foreach vt {LVT SLVT} {
+        lappend libraries {*}[glob $platform_lib/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+}
+exec python3 eco/c1/plan.py \
+    --released $build/c1_released.v --patched $build/1_synth.v --database $build/c1_instances.txt \
+    --lef $platform_lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+          $platform_lef/fakeram7_64x256.lef $platform_lef/fakeram_256x64.lef \
+    --liberty {*}$libraries \
+    --rename .g_older.older_slot .older_slot \
+    --tcl $build/c1_edits.tcl --report $build/reports/c1_plan.txt >@ stdout
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+set unloaded_before [dict create]
+proc loaded {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc outputs {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+foreach inst [$block getInsts] {
+    set pins [outputs $inst]
+    if {[llength $pins] && ![loaded [[lindex $pins 0] getNet]]} {
+        dict set unloaded_before [$inst getName] 1
+    }
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO c1: no instance $name"
+    }
+    return $inst
+}
+
+proc c1_rename {old new} {
+    [find_inst $old] rename $new
+}
+
+set created {}
+proc c1_create {master name} {
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "ECO c1: no master $master"
+    }
+    if {[$::block findInst $name] ne "NULL"} {
+        error "ECO c1: $name exists already"
+    }
+    lappend ::created [odb::dbInst_create $::block $cell $name]
+}
+
+proc c1_drive {inst pin name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} {
+        error "ECO c1: net $name exists already"
+    }
+    [[find_inst $inst] findITerm $pin] connect $net
+}
+
+proc c1_new_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO c1: no net $name"
+    }
+    return $net
+}
+
+# An input port's loads sit behind its port buffer, and the clocks have none
+proc c1_port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "ECO c1: no net on port $name"
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $iterms 0] getInst]
+        return [[$buffer findITerm Y] getNet]
+    }
+    return $net
+}
+
+proc c1_pin_net {name pin} {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "ECO c1: $name has no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "${name}__$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc c1_connect {name pin net} {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "ECO c1: $name has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+proc c1_remove {name} {
+    odb::dbInst_destroy [find_inst $name]
+}
+
+source $build/c1_edits.tcl
+puts "ECO c1: [llength $created] cells created"
+
+# ============================================================================
+# Dead logic
+# ============================================================================
+
+# Cells whose outputs no longer reach a load are removed, driver by driver,
+# but never one that the released placement already left unloaded.
+set candidates [$block getInsts]
+set removed 0
+while {[llength $candidates]} {
+    set next [dict create]
+    foreach inst $candidates {
+        if {[dict exists $unloaded_before [$inst getName]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set pins [outputs $inst]
+        if {![llength $pins]} {
+            continue
+        }
+        set dead 1
+        foreach iterm $pins {
+            if {[loaded [$iterm getNet]]} {
+                set dead 0
+            }
+        }
+        if {!$dead} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets $net
+            }
+        }
+        dict unset next $inst
+        odb::dbInst_destroy $inst
+        incr removed
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set next [$iterm getInst] 1
+                }
+            }
+        }
+    }
+    set candidates [dict keys $next]
+}
+puts "ECO c1: $removed dead cells removed"
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+
+# Each new cell starts at the mean of the placed cells that it shares a net
+# with, leaving out wide nets such as clocks and scan enable.
+set pending $created
+for {set round 0} {$round < 20 && [llength $pending]} {incr round} {
+    set left {}
+    foreach inst $pending {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || ![$peer isPlaced]} {
+                    continue
+                }
+                set box [$peer getBBox]
+                incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+            $inst setPlacementStatus PLACED
+        } else {
+            lappend left $inst
+        }
+    }
+    set pending $left
+}
+if {[llength $pending]} {
+    error "ECO c1: [llength $pending] new cells share no net with a placed cell"
+}
+detailed_placement
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# A new flop joins the chain of the nearest core_clk flop of the released
+# placement, just ahead of it, and shares its scan enable net.
+set core_flops [dict create]
+foreach register [all_registers -clock core_clk -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set core_flops $inst 1
+    }
+}
+set new_flops {}
+foreach inst $created {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend new_flops $inst
+        dict unset core_flops $inst
+    }
+}
+set bin [expr {10 * $dbu}]
+set bins [dict create]
+foreach inst [dict keys $core_flops] {
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
+proc nearest_flop {x y} {
+    global bins bin
+    set best ""
+    set best_distance 0
+    for {set reach 0} {$reach < 40 && $best eq ""} {incr reach} {
+        for {set i -$reach} {$i <= $reach} {incr i} {
+            for {set j -$reach} {$j <= $reach} {incr j} {
+                if {max(abs($i), abs($j)) != $reach} {
+                    continue
+                }
+                set key "[expr {$x / $bin + $i}],[expr {$y / $bin + $j}]"
+                if {![dict exists $bins $key]} {
+                    continue
+                }
+                foreach inst [dict get $bins $key] {
+                    lassign [$inst getLocation] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $inst
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+    }
+    return $best
+}
+foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    set next [nearest_flop $x $y]
+    if {$next eq ""} {
+        error "ECO c1: no core_clk flop near [$inst getName]"
+    }
+    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    [$inst findITerm SI] connect [[$next findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $output
+}
+puts "ECO c1: [llength $new_flops] flops stitched into the chains"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+puts "After repair_design"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+repair_timing -setup -verbose
+puts "After repair_timing"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constraints
+
+write_db $build/4_place.odb
+write_verilog $build/4_place.v

@@ -1,0 +1,18 @@
+name,figure,value
+mtr,bench_event_interval_cycles,1026
+mtr,bench_extender_stall_pct,2.53
+mtr,bench_workload_end_ns,29290.3
+mtr,bench_workload_start_ns,23152.9
+mtr,cell_area_um2,26621.5
+mtr,core_area_um2,61618
+mtr,die_area_um2,63827.2
+mtr,excepted_endpoints,320
+mtr,exceptions,12
+mtr,hold_slack_ns,0.001886
+mtr,max_delays_ns,0.889
+mtr,period_ns,0.889
+mtr,power_mw,68.1575
+mtr,setup_slack_ns,0.007525
+mtr,synth_cells,180896
+mtr,timed_endpoints,103170
+mtr,wire_length_um,1.06705e+06

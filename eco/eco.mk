@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# eco.mk : ECO c1 on the released placement
+# ----------------------------------------------------------------------------
+
+# The patched copy of the project and its own build folder. The frozen
+# stages of the copy run on the ECO's placement, so its own place stage is
+# never made there (make -o place).
+C1_SRC      := build/c1/src
+C1_BUILD    := build/flow
+C1_MAKE      = $(MAKE) -C $(C1_SRC) THREADS=$(THREADS)
+
+.PHONY: c1-src c1-synth c1-place c1-gds c1-signoff c1-ci c1-bench
+
+# ============================================================================
+# Copy
+# ============================================================================
+
+# Every tracked file, then the patch and the ECO's own sign-off record.
+# The copy's build folder stays.
+c1-src:
+	@command -v patch > /dev/null || { echo "c1-src: patch is missing (apt-get install patch)"; exit 1; }
+	@mkdir -p $(C1_SRC)/build
+	find $(C1_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	git ls-files -z | rsync -a --from0 --files-from=- ./ $(C1_SRC)/
+	patch -s -p1 --no-backup-if-mismatch -d $(C1_SRC) < eco/c1/c1.patch
+	cp eco/c1/signoff.csv $(C1_SRC)/runs/signoff.csv
+
+c1-synth: c1-src
+	$(C1_MAKE) synth
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+# Run inside the copy, with C1_BASE the released build. Its hash stands as
+# the copy's place stage, which the frozen tree stage reads.
+C1_BASE ?=
+
+c1-place:
+	@test -n "$(C1_BASE)" || { echo "c1-place runs in the patched copy with C1_BASE set"; exit 1; }
+	$(call stage,place,$(BUILD)/4_place.odb,$(C1_BASE)/place.hash $(C1_BASE)/1_synth.v $(BUILD)/synth.hash eco/c1/plan.py eco/c1/patch.tcl flow/setup.tcl constraints/mtr_func.sdc,\
+	    cp $(C1_BASE)/4_place.odb $(BUILD)/c1_start.odb && \
+	    cp $(C1_BASE)/1_synth.v $(BUILD)/c1_released.v && \
+	    cp $(C1_BASE)/2_floorplan.odb $(C1_BASE)/3_pdn.odb $(C1_BASE)/3_scan.odb $(BUILD)/ && \
+	    mkdir -p $(BUILD)/reports && \
+	    $(OPENROAD) eco/c1/patch.tcl)
+
+# ============================================================================
+# Layout and sign-off
+# ============================================================================
+
+c1-gds: place c1-synth
+	$(C1_MAKE) c1-place C1_BASE=$(abspath $(BUILD))
+	$(C1_MAKE) -o place gds
+
+c1-signoff: place c1-synth
+	$(C1_MAKE) c1-place C1_BASE=$(abspath $(BUILD))
+	$(C1_MAKE) -o place signoff-layout SIGNOFF_CONFIG=signoff/mtr_c1.toml \
+	    ROUTE_THREADS=$(ROUTE_THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# The patched copy's model tests, four-state reset run, sign-off function
+# checks and random-start bench runs, for CI
+c1-ci: c1-src
+	$(C1_MAKE) model-test fourstate
+	$(C1_MAKE) c1-bench SIGNOFF_THREADS=$(SIGNOFF_THREADS)
+	$(C1_MAKE) bench-random-start
+
+c1-bench:
+	signoff run signoff/mtr_c1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/c1-bench

@@ -130,17 +130,16 @@ that carries the fix.
      - serious
      - Seeded marks: a hit whose partner is marked inherits the mark and
        forms no seed (Specification 4). A hit without a partner takes the
-       mark of a marked hit among the first four hits of the layer two
-       back, inside twice its seed window, so a track with one missed layer
-       forms one seed. This was changed after the RTL freeze (Specification
-       11.1). A track whose hit before the gap sits in slot 4 or above
-       still forms a second seed, because comparing all 32 slots in both
-       of the seeder's paths takes the start utilization to 54.63% by the
-       floorplan check on the frozen core (run carry_01).
-     - cases one_track, one_track_gap, one_track_gap_low and
-       one_track_gap_edges (run 4),
-       random_1 and random_2 (runs 2 and 3)
-     - closed for the stated case; slot limit open
+       mark of a marked hit in any slot of the layer two back, inside twice
+       its seed window, so a track with one missed layer forms one seed.
+       This was changed after the RTL freeze (Specification 11.1), and the
+       search of every slot is ECO c1 on Release 1.1's placement, since a
+       new floorplan of it starts at 54.63% (run carry_01).
+     - cases one_track, one_track_gap, one_track_gap_low,
+       one_track_gap_slots and one_track_gap_edges (run 4),
+       random_1 and random_2 (runs 2 and 3), in ECO c1's patched copy;
+       run eco_c1_01
+     - closed
    * - C2
      - Events without seeds have no place for their result and overtake or
        overwrite earlier results.

@@ -162,9 +162,9 @@ Each stored hit carries a seeded mark. A hit whose partner is marked is
 marked and forms no seed, so one straight track forms one seed and not one at
 every layer pair. A hit whose partner is unmarked is marked and forms a seed.
 A hit without a partner forms no seed. It is marked when any marked hit ``q``
-among the first four hits (slots 0 to 3) of layer ``L - 2`` of the same
-event lies inside twice the seed window, ``|x_h - x_q| <= 2 * SEED_WINDOW[L]``
-and ``|y_h - y_q| <= 2 * SEED_WINDOW[L]``, and is left unmarked otherwise.
+of layer ``L - 2`` of the same event, in any slot, lies inside twice the seed
+window, ``|x_h - x_q| <= 2 * SEED_WINDOW[L]`` and
+``|y_h - y_q| <= 2 * SEED_WINDOW[L]``, and is left unmarked otherwise.
 This holds whether layer ``L - 1`` is absent or only has no hit inside the
 window. The mark therefore crosses one missed layer, which the extender
 tolerates (section 5.2), and a track with such a gap forms one seed. The
@@ -178,11 +178,9 @@ A seed holds its base hit ``h`` (layer ``L``, ``x1``, ``y1``), its first hit
 
 Note that the mark crosses one missed layer and no more. After two missed
 layers in a row the first candidate has ended (section 5.2), and the track
-forms a new seed after the gap. A track whose hit before the gap took slot 4
-or above still forms a second seed after the gap, and its two candidates
-compete for its hits under the claim rule of section 5.3. A track whose first
-hit lies inside the doubled window of a marked hit two layers back takes the
-mark and forms no seed of its own.
+forms a new seed after the gap. A track whose first hit lies inside the
+doubled window of a marked hit two layers back takes the mark and forms no
+seed of its own.
 
 5 Extender
 ==========
@@ -523,11 +521,17 @@ needs a reason from a report, a review or a failing test.
 The mark that crosses one missed layer (section 4) was added to the seeder
 after the freeze, because review finding C1 of the Design Review was still
 open. A straight track with one missed layer formed a second seed after the
-gap, and its two candidates competed for the same hits. The change keeps the
-first four slots of the layer word before the previous one and adds four
-window compares to the seeder, so the outline is left as it is. A search of
-all 32 or of eight slots took the start utilization of the frozen core
-beyond the floorplan check's limit.
+gap, and its two candidates competed for the same hits. The seeder keeps the
+layer word before the previous one and compares every slot of it, in 32
+window compares.
+
+That search of every slot was made as ECO c1 on Release 1.1, because a new
+floorplan of the changed RTL would start at 54.63% utilization against the
+frozen outline's 53.0 +/- 0.5%. The ECO keeps Release 1.1's floorplan,
+adds the new registers and their logic to its placed design, spreads that
+placement again from where it stands, and runs the frozen tree, route and
+repair stages. The start utilization therefore stays that of the frozen
+floorplan (53.37%).
 
 11.2 Macros and regions
 -----------------------
@@ -628,9 +632,12 @@ are stitched after placement. Each chain takes a strip of the core from west
 to east, and inside it the flops are grouped by the clock net that they sit
 on (a gate's output or the root) and ordered by location within each group,
 so that a shift path stays inside one branch of the tree. Chains 0 to 14
-share the ``core_clk`` flops (24,384 in Release 1.1), and chain 15 holds
-the 94 ``fab_clk`` flops. No chain ends on the first stage of a
-synchronizer.
+share the ``core_clk`` flops, and chain 15 holds the 94 ``fab_clk`` flops.
+No chain ends on the first stage of a synchronizer. ECO c1 added 812
+``core_clk`` flops to the placed design, and each joined the chain of its
+nearest ``core_clk`` flop, just ahead of it. The chains of Release 1.2 are
+therefore 1,625 to 1,844 flops long (25,196 ``core_clk`` flops), where
+Release 1.1's were of equal count.
 
 11.5 Power grid
 ---------------

@@ -9,7 +9,7 @@ C1_SRC      := build/c1/src
 C1_BUILD    := build/flow
 C1_MAKE      = $(MAKE) -C $(C1_SRC) THREADS=$(THREADS)
 
-.PHONY: c1-src c1-synth c1-place c1-gds c1-signoff c1-ci c1-bench
+.PHONY: c1-src c1-synth c1-place c1-gds c1-signoff c1-ci c1-bench c1-update c1-picture
 
 # ============================================================================
 # Copy
@@ -67,3 +67,18 @@ c1-ci: c1-src
 
 c1-bench:
 	signoff run signoff/mtr_c1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/c1-bench
+
+# ============================================================================
+# Committed files of the ECO's layout
+# ============================================================================
+
+# The hand-off views and the sign-off record of the copy's last sign-off
+# run, committed under eco/c1/, and the README's picture
+c1-update:
+	$(C1_MAKE) -o place views-update
+	cp $(addprefix $(C1_SRC)/views/,$(COMMITTED_VIEWS)) eco/c1/views/
+	cp $(C1_SRC)/runs/signoff.csv eco/c1/signoff.csv
+
+c1-picture:
+	$(C1_MAKE) -o place picture
+	cp $(C1_SRC)/doc/images/mtr_route.png doc/images/mtr_route.png

@@ -323,4 +323,9 @@ rebuild_01  Release 1.1 rebuilt by make signoff from a clean checkout of
             SIGNOFF FAIL on rebuilt only (release_04's committed models);
             a second global route from its tree database gave the same
             guides on every net (rebuild_01.rst)
+eco_c1_01   ECO c1, new cells placed beside their neighbours: 812 new
+            registers, 5,051 copied cells, WNS 0.0 ps after the stage's
+            repair, tree -1.8 ps; global-route overflow 46,556 after its
+            second iteration and still 23,990 at its 19th, stopped
+            (eco_c1_01.rst)
 ==========  =================================================================

@@ -224,43 +224,12 @@ puts "ECO c1: $removed dead cells removed"
 # Placement of the new cells
 # ============================================================================
 
-# Each new cell starts at the mean of the placed cells that it shares a net
-# with, leaving out wide nets such as clocks and scan enable.
-set pending $created
-for {set round 0} {$round < 20 && [llength $pending]} {incr round} {
-    set left {}
-    foreach inst $pending {
-        set xs 0
-        set ys 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer eq $inst || ![$peer isPlaced]} {
-                    continue
-                }
-                set box [$peer getBBox]
-                incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
-                incr count
-            }
-        }
-        if {$count} {
-            $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
-            $inst setPlacementStatus PLACED
-        } else {
-            lappend left $inst
-        }
-    }
-    set pending $left
-}
-if {[llength $pending]} {
-    error "ECO c1: [llength $pending] new cells share no net with a placed cell"
-}
+# Placed beside their neighbours alone, the new cells raised the seeder's
+# region to 90% of its area, and the global route's overflow stayed near
+# 24,000 for 19 iterations. The released placement is therefore spread
+# again from where it stands, with the new cells unplaced, by a
+# routability-driven incremental placement at the place stage's density.
+global_placement -incremental -routability_driven -density 0.62
 detailed_placement
 
 # ============================================================================
@@ -268,7 +237,7 @@ detailed_placement
 # ============================================================================
 
 # A new flop joins the chain of the nearest core_clk flop of the released
-# placement, just ahead of it, and shares its scan enable net.
+# netlist, just ahead of it, and shares its scan enable net.
 set core_flops [dict create]
 foreach register [all_registers -clock core_clk -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]

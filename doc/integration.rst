@@ -17,9 +17,10 @@ the SPEF that the Hand-off Views document describes (section 1). These notes
 give what is needed to place, clock, reset, power and test the block
 without reading its RTL.
 
-These notes describe Release 1.1, the layout of run release_04, which is
-signed off (SIGNOFF PASS). Figures that name a run come from that run's
-record in ``runs/``. Figures that rest on the SRAM macros' typical-only
+These notes describe Release 1.2, the layout of run eco_c1_02: Release 1.1
+with ECO c1, which widens the seeder's search for a carried mark to every
+slot (Specification, section 11.1). It is not signed off: its sign-off left three items open (section 10), and Release 1.1 remains the signed-off layout. Figures that name a run
+come from that run's record in ``runs/``. Figures that rest on the SRAM macros' typical-only
 Liberty view are estimates.
 
 2 Outline and Orientation
@@ -119,23 +120,23 @@ chip top applies its own.
 -------------------
 
 The chip top balances its tree to the block's registers, whose clock
-arrives one insertion delay after the pin. The figures of Release 1.1 are
+arrives one insertion delay after the pin. The figures of Release 1.2 are
 listed below. They are late arrivals at SS, measured from the clock pin.
 
 ==========  ===================  ===========  =================  ===========
 Run         Parasitics           Clock        Register arrival   Spread
 ==========  ===================  ===========  =================  ===========
-release_04  extracted, release   core_clk     306.7 to 379.6 ps  72.9 ps
-                                              (mean 349.3 ps)
-release_04  extracted, release   core_clk     328.1 to 362.9 ps  34.8 ps
+eco_c1_02   extracted, release   core_clk     293.2 to 374.4 ps  81.2 ps
+                                              (mean 336.8 ps)
+eco_c1_02   extracted, release   core_clk     310.0 to 342.1 ps  32.1 ps
                                  SRAM pins
-release_04  extracted, release   fab_clk      109.0 to 114.9 ps  5.9 ps
-                                              (mean 112.1 ps)
+eco_c1_02   extracted, release   fab_clk      120.5 to 127.0 ps  6.5 ps
+                                              (mean 123.0 ps)
 ==========  ===================  ===========  =================  ===========
 
 The spread is inside the project's limit of 89 ps at SS, and the latest
 register inside the 600 ps limit. The figures are the project's clock check
-on release_04's extracted layout. The Liberty models carry the shortest and
+on eco_c1_02's extracted layout. The Liberty models carry the shortest and
 longest tree path of each clock (Hand-off Views, section 5).
 
 5 Port Budgets
@@ -228,25 +229,40 @@ section 3).
 ======
 
 Every flop is a scan flop, and sixteen chains are stitched after placement.
-The stitch cuts each clock's flops into chains of equal count, so the
-lengths follow from the flop counts. The chains of Release 1.1 (run
-release_04, 24,384 ``core_clk`` and 94 ``fab_clk`` flops) are listed below.
+The stitch cuts each clock's flops into chains of equal count. ECO c1 then
+joined each of its 812 new flops to the chain of its nearest ``core_clk``
+flop, so the chains of Release 1.2 (25,196 ``core_clk`` and 94 ``fab_clk``
+flops) differ in length. They are listed below.
 
-==================================  ========  ======  ==============
-Chains                              Clock     Length  Output polarity
-==================================  ========  ======  ==============
-0, 2, 5, 7, 10, 12                  core_clk  1,625   inverted
-1, 3, 4, 6, 8, 9, 11, 13, 14        core_clk  1,626   as the input
-15                                  fab_clk   94      as the input
-==================================  ========  ======  ==============
+=====  ========  ======  ==============
+Chain  Clock     Length  Output polarity
+=====  ========  ======  ==============
+0      core_clk  1,625   inverted
+1      core_clk  1,626   as the input
+2      core_clk  1,625   inverted
+3      core_clk  1,635   inverted
+4      core_clk  1,627   inverted
+5      core_clk  1,690   as the input
+6      core_clk  1,761   inverted
+7      core_clk  1,699   inverted
+8      core_clk  1,844   as the input
+9      core_clk  1,815   inverted
+10     core_clk  1,625   inverted
+11     core_clk  1,633   inverted
+12     core_clk  1,632   as the input
+13     core_clk  1,692   as the input
+14     core_clk  1,667   inverted
+15     fab_clk   94      as the input
+=====  ========  ======  ==============
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 24,478 flops
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 25,290 flops
 are SDFH cells, whose single output QN inverts, so a chain of even length
 returns its input unchanged and one of odd length returns it inverted. No
 chain crosses a clock domain, so no lock-up latch is needed, and no chain
 ends on the first stage of a synchronizer. The order of the flops in each
-chain is written to ``build/flow/scan_chains.txt`` when the clock tree stage
-moves the chain ends. That file is not among the hand-off views, so it must
+chain is written to ``scan_chains.txt`` in the ECO copy's build folder
+(``build/c1/src/build/flow``) when the clock tree stage moves the chain
+ends. That file is not among the hand-off views, so it must
 be passed to the chip's test flow beside them.
 
 For shift, ``scan_en`` is held at 1, both clocks run at 10 ns and both reset
@@ -298,14 +314,12 @@ fakeram7_64x256   4      3 mW                       12 mW
 fakeram_256x64    2      2 mW                       4 mW
 ================  =====  =========================  ===========
 
-In the release run release_04 the block drew 68.16 mW at TT on the
-workload, and the static drop of the worse rail was 1.77% (12.4 mV) against
-the specification's limit of 3% per rail. The rebuild rebuild_01, whose
-cells and grid equal release_04's and whose routing differs, gave the same
-1.77% on VSS, at a geometry macro, and 0.85% on VDD. The limit is shared
+In run eco_c1_02 the static drop of the worse rail was 1.80% (12.6 mV, on
+VSS) and 0.85% on VDD, against the specification's limit of 3% per rail
+(Release 1.1: 1.77% on VSS). The limit is shared
 with the chip level, because the drops of the chip's grid, bumps and
 package add to the block's own. The chip level may therefore add at most
-1.23% on VSS by these figures. Should the chip need a larger share, the
+1.20% on VSS by these figures. Should the chip need a larger share, the
 block's straps over the macro cluster are the first to widen. The block's
 figures hold only for feeds at the bump positions above, and a chip with
 another bump array must run the block's IR check again with its own
@@ -317,23 +331,26 @@ points.
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
 The specification allows SLVT on at most 35% of the cells. In the release
-run release_04 the share was 23.0% (44,494 of 193,790 cells).
+run eco_c1_02 the share was 22.6% (44,807 of 198,690 cells).
 
 10 Known Limits
 ===============
 
-Release 1.1 passed every check of the sign-off, and its pending list is
-empty. The limits below remain, with their effect on integration.
+Release 1.2's sign-off (run eco_c1_02) left the three items below open,
+each with a row in the pending list. Release 1.1 passed every check, with
+its worst hold slack +1.9 ps at FF.
 
 ============  =================================================================
 Item          Figure and effect on integration
 ============  =================================================================
-hold at FF    The worst hold slack inside the block is +1.9 ps at FF (+17.0
-              ps at SS, +9.7 ps at TT). Paths across the block's edge are
-              timed by the chip top from the Liberty models.
-seeded mark   A straight track with one missed layer forms a second seed
-              when its hit before the gap took slot 4 or above of its layer
-              (Specification, section 4). Its two candidates can both be
-              accepted, so the track counts twice towards the result's count
-              and the veto.
+hold          One path misses hold in both modes, by 8.9 ps at FF and 0.2 ps
+              at TT: from ``scan_in[13]`` through its port buffer to the scan
+              input of the first flop of chain 13. Its capture clock arrives
+              35.8 ps after the register that the port delays count from.
+              The chip's scan driver of ``scan_in[13]`` must hold its data
+              9 ps longer than the port budget states until it is mended.
+clock slew    Seven clock pins of the fitter's sums see up to 65.4 ps of
+              slew at TT against the 60 ps limit.
+capacitance   One net inside the extender loads its driver with 23.45 fF at
+              most, against that SLVT cell's 23.04 fF limit.
 ============  =================================================================

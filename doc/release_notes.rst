@@ -7,6 +7,103 @@
 MTR MIP-Track Rejector: Release Notes
 ======================================
 
+Release 1.2
+===========
+
+1.2.1 Release
+-------------
+
+Release 1.2 of the MIP-track rejector is Release 1.1 with ECO c1, the
+layout of run ``eco_c1_02`` (runs/eco_c1_02.rst). Its sign-off ran in ECO c1's patched copy with the files of commit
+``0617e21``, which holds the run's hand-off views, and did not pass: the
+slack check was open on one hold path (FF -8.9 ps, TT -0.2 ps), and the
+electrical check (one pin 0.3 fF over its capacitance limit) and the
+clocks check (clock slew up to 65.4 ps at 7 clock pins at TT) failed.
+Every other check of the run and every project check passed. Release 1.2
+is not signed off, and Release 1.1 stays the signed-off release.
+
+1.2.2 What Changed from Release 1.1, and Why
+--------------------------------------------
+
+- A hit without a partner takes the seeded mark from a marked hit in any
+  slot of layer ``L - 2``, inside twice the seed window, in both of the
+  seeder's paths (layer ``L - 1`` absent, or present with no hit inside
+  the window). Release 1.1 searched slots 0 to 3 only, so a straight track
+  whose hit before a missed layer took slot 4 or above formed a second
+  seed and could count twice (Specification, section 4; design review
+  C1). The new case ``one_track_gap_slots`` of bench run 4 fails on
+  Release 1.1's RTL (result 0xF102 against 0xF101).
+- The change is an ECO on Release 1.1's placed database, because a new
+  floorplan of the changed RTL starts at 54.63% utilization against the
+  frozen outline's 53.0 +/- 0.5% (run carry_01). The RTL, model and test
+  change is eco/c1/c1.patch, applied by make to a copy of the project
+  (``build/c1/src``), and the ECO's sign-off configuration is
+  signoff/mtr_c1.toml. The frozen RTL and flow scripts are not edited.
+- The ECO stage (eco/c1/patch.tcl) adds 812 registers and 5,051 copied
+  cells, changes the next-state logic of the 64 mark registers and removes
+  150 dead cells. eco/c1/plan.py finds them by comparing the released and
+  patched synthesized netlists. Placed beside their neighbours alone, the
+  new cells left global-route overflow that did not fall (eco_c1_01), so
+  the stage spreads the released placement again with a
+  routability-driven incremental placement before the frozen stages run.
+- The scan chains are no longer of equal count: each new flop joined the
+  chain of its nearest flop (1,625 to 1,844 flops, Integration Notes,
+  section 7).
+
+1.2.3 Figures Before and After
+------------------------------
+
+The main figures of both releases are listed below.
+
+=========================================  ==============  ==============
+Figure (specification's limit)             Release 1.1     Release 1.2
+                                           (release_04)    (eco_c1_02)
+=========================================  ==============  ==============
+Setup, func, SS (ps)                       +7.5            +3.6
+Hold, both modes, SS / TT / FF (ps)        +17.0 / +9.7    +13.2 / -0.2
+                                           / +1.9          / -8.9
+Shift setup at SS (ps)                     +435.5          +473.2
+core_clk register skew at SS, project      72.9            81.2
+check (89 ps)
+core_clk insertion at SS (600 ps)          379.6           374.4
+Clock slew at TT (60 ps)                   43.4            65.4
+Pins over the capacitance limit            none            1
+Static IR drop (3%)                        1.77%           1.80%
+Logic cells, placed                        193,790         198,690
+Final utilization                          55.9%           57.1%
+SLVT share (35%)                           23.0%           22.6%
+Scan flops, longest chain                  24,478, 1,626   25,290, 1,844
+Router peak (MB)                           47,817          47,791
+=========================================  ==============  ==============
+
+1.2.4 Open
+----------
+
+- The ECO stage's mirroring step does not repeat exactly (one cell of
+  188,933 between two runs of eco_c1_01's stage), and eco_c1_02's layout
+  has not been built twice, so a rebuild can give models that differ from
+  the committed ones.
+- Router memory and the repeatability of the global route, as in Release
+  1.1 (section 1.1.4).
+- The three sign-off misses above (``signoff/pending``): the hold path
+  needs a hold buffer by a scripted ECO on the routed database, the
+  capacitance miss a slew pass that keeps the SLVT twin's limit, and the
+  clock slew a spread that keeps the released cells within their leaf
+  clusters or a leaf driver split.
+
+1.2.5 Rebuilding
+----------------
+
+A clean checkout of the commit that the README names for Release 1.2 runs::
+
+  /usr/bin/time -v make signoff THREADS=8 ROUTE_THREADS=14 \
+      SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record
+
+with a swap file of at least 32 GB beside a 47 GB machine. It builds
+Release 1.1's stages through placement, then ECO c1 and its sign-off in
+``build/c1/src``. Release 1.1 itself is rebuilt from its own commit
+(section 1.1.5).
+
 Release 1.1
 ===========
 

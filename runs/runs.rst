@@ -328,4 +328,11 @@ eco_c1_01   ECO c1, new cells placed beside their neighbours: 812 new
             repair, tree -1.8 ps; global-route overflow 46,556 after its
             second iteration and still 23,990 at its 19th, stopped
             (eco_c1_01.rst)
+eco_c1_02   Release 1.2: ECO c1 with the released placement spread again
+            by an incremental routability-driven placement: global route
+            clear after 4 iterations, router 0 violations after iteration 6
+            (peak 47,791 MB), SS setup +3.6 ps; sign-off not passed: hold
+            -8.9 ps at FF on one scan_in[13] path (pending), one pin over
+            its capacitance limit and clock slew 65.4 ps at TT; every
+            project check passes (eco_c1_02.rst)
 ==========  =================================================================

@@ -12,61 +12,82 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of Release 1.1 (run release_04, built from a clean checkout
-of commit `a6545d4`), 309.4 x 206.3 um, signal metals M2 (blue), M3
-(green), M4 (red), M5 (orange), M6 (purple) and M7 (light blue, with the
-power grid's M7 straps); the open boxes are the four hit-list and two
-geometry macros. The picture is generated from release_04's GDS by
-flow/route_picture.py, with the command of `make picture`.
+Routed layout of Release 1.2 (run eco_c1_02, ECO c1 on Release 1.1),
+309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
+(orange), M6 (purple) and M7 (light blue, with the power grid's M7
+straps); the open boxes are the four hit-list and two geometry macros.
+The picture is generated from eco_c1_02's GDS by flow/route_picture.py,
+with the command of `make c1-picture`.
 
-## Status: Release 1.1
+## Status: Release 1.2
 
-Release 1.1 is the layout that `make signoff` built from a clean checkout
-of commit `a6545d4` on an empty build folder (run release_04,
-runs/release_04.rst; doc/release_notes.rst, Release 1.1). The RTL is
-Release 1.0's; the clock tree, the scan stitch, the global-route stage's
-input-port hold step and the hand-off SDC views are new.
+Release 1.2 is Release 1.1 with ECO c1: a hit without a partner now takes
+the seeded mark from a marked hit in any slot of the layer two back, in
+both of the seeder's paths, so a straight track with one missed layer
+forms one seed and counts once wherever its hits sit (Specification,
+sections 4 and 11.1; design review C1). Release 1.1 searched only the
+first four slots of that layer.
 
-That run's own verdict was **SIGNOFF FAIL** on one check, rebuilt: the
-committed Liberty models were those of route_11, an earlier build of the
-same flow, and release_04's global route gave two nets other guides than
-route_11's on an equal netlist and placement, so the detailed route and 10
-entries of the models differ (section 6 of the run record). Every other
-check of the whole `signoff run` passed (27), as did every project check
-and view check. Commit `03f9d8d` holds release_04's own models and
-sign-off record, and the whole `signoff run` at that commit on release_04's
-layout gave **SIGNOFF PASS** (29 passed; not applicable: lock, frozen,
-antenna, levels, faults), every figure equal to release_04's own run but
-the RTL simulation's time: Release 1.1 is signed off as judged at
-`03f9d8d` (runs/release_04.rst, section 7).
+The RTL, model and test change is the patch `eco/c1/c1.patch`; the
+frozen RTL and flow scripts are Release 1.1's and are not edited. `make
+signoff` builds Release 1.1's frozen stages through placement, copies the
+project into `build/c1/src` with the patch applied, synthesizes the copy
+with the frozen synthesis, and runs the ECO stage (eco/c1/patch.tcl) on
+the released placed database. That stage adds the 812 new registers, the
+new logic of the 64 changed mark registers and 5,051 copied cells
+(eco/c1/plan.py finds them by comparing the two synthesized netlists),
+removes 150 dead cells, spreads the placement again from where it stands,
+joins each new flop to the chain of its nearest flop and repairs timing.
+The frozen tree, global-route, route, eco, finish and gds stages, the
+views and the sign-off then run in the copy, judged by
+signoff/mtr_c1.toml: the same locked limits, a `[frozen]` table that
+holds the ports, pin shapes, pin order and outline of the released
+placement, and goals on the worst-case event interval and the stall
+share. The floorplan is Release 1.1's, so the start utilization stays
+53.37%; the ECO's cells raise the final figure (table below).
 
-| Target (specification) | Release 1.1 (release_04) | Release 1.0 (release_02) | State |
+The sign-off of Release 1.2 (run eco_c1_02, runs/eco_c1_02.rst) ran in
+the copy at commit `0617e21`, which holds the run's own hand-off views,
+and did not pass. Its slack check is open on the pending row of one path
+(hold at FF -8.9 ps and at TT -0.2 ps, from `scan_in[13]` to the head of
+chain 13, in both modes), and two checks failed on misses that were not
+yet listed and now stand in `signoff/pending`: electrical (one pin 0.3 fF
+over its SLVT cell's 23.04 fF capacitance limit after the eco stage's
+slew swap) and clocks (clock slew at TT up to 65.4 ps at 7 of 25,290
+clock pins against 60 ps). Function, equivalence with the patched
+synthesized netlist and with the patched RTL, coverage, mutants, the
+[frozen] table, LVS, DRC, the grid, IR drop, crossings, power and every
+project check passed; the routing, goals and record checks had not ended
+when this was written (section 4 of the run record).
+Release 1.2 is therefore **not signed off**, and Release 1.1 stays the
+signed-off release; ECO c1's function is closed and its layout is open on
+those three items.
+
+| Target (specification) | Release 1.2 (eco_c1_02) | Release 1.1 (release_04) | State |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | +7.5 ps, TNS 0 (func); TT +72.7, FF +111.4 ps | +3.1 ps | met |
-| core_clk hold at SS, TT and FF, both modes | +17.0, +9.7, +1.9 ps | +2.2, +3.2, +1.4 ps | met (FF margin thin) |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | +3.6 ps, TNS 0 (func) | +7.5 ps, TNS 0 | met |
+| core_clk hold at SS, TT and FF, both modes | +13.2 ps at SS; -0.2 ps at TT and -8.9 ps at FF on one scan_in[13] path | +17.0, +9.7, +1.9 ps | open (pending row) |
 | fab_clk 2.5 ns setup at SS | no failing endpoint | no failing endpoint | met |
 | Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | passes | met |
-| Modes func and scan shift (100 MHz) | shift setup +435.5 ps at SS, hold as in function | +438.8 ps | met |
+| Modes func and scan shift (100 MHz) | shift setup +473.2 ps at SS; shift hold as in function | +435.5 ps | met but hold |
 | hit_* 400 ps, res_* 578 ps, ahb_* 1.25 ns in and out | no failing endpoint | no failing endpoint | met |
-| Port registers near the mean (port skew 44.45 ps) | 36.1 ps | 40.3 ps | met |
-| core_clk register skew at SS, project check (89 ps) | 72.9 ps | 129.4 ps | met (open in 1.0) |
-| core_clk insertion at SS (600 ps) | 379.6 ps | 580.4 ps | met |
-| Clock slew 60 ps at TT | 43.4 ps | 48.4 ps | met |
-| Slew 0.32 ns, load and fanout, both modes, every corner | none over | 3 pins at SS, 23 at FF | met (open in 1.0) |
-| Outline 3:2, long edges north and south | die 309.42 x 206.28 um, core 305.10 x 201.96 um | same | met |
-| Starting utilization 53% | 53.37% start, 55.9% final | 53.37%, 55.8% | met |
-| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, DRC 0 markers, LVS pass | same | met |
-| Static IR drop within 3% per rail | 1.77% (12.4 mV) | 1.90% | met |
-| SLVT at most 35% of cells | 23.0% (44,494 of 193,790) | 22.8% | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 180,896 synthesized, 193,790 placed | 197,095 placed | met |
-| Worst-case event every 1,100 cycles; extender stall under 4% | 1,026 cycles; 2.53% (bench) | same | met |
-| Scan chains shift through | 16 chains, 24,478 flops (project check) | same | met |
-| Power at TT (clock network) | 68.16 mW (15.16 mW) | 68.23 mW (15.27 mW) | reported |
+| Port registers near the mean (port skew 44.45 ps) | clocks check's port item passes | 36.1 ps | met |
+| core_clk register skew at SS, project check (89 ps) | 81.2 ps | 72.9 ps | met |
+| core_clk insertion at SS (600 ps) | 374.4 ps | 379.6 ps | met |
+| Clock slew 60 ps at TT | 65.4 ps at 7 of 25,290 clock pins | 43.4 ps | missed (pending row) |
+| Slew 0.32 ns, load and fanout, both modes, every corner | one pin 0.3 fF over its capacitance limit | none over | missed (pending row) |
+| Outline 3:2, long edges north and south | die 309.42 x 206.28 um, core 305.10 x 201.96 um, held by the [frozen] table | same | met |
+| Starting utilization 53% | 53.37% start (Release 1.1's floorplan), 57.1% after the ECO | 53.37%, 55.9% | met |
+| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, DRC passes, LVS passes | same | met by the router, DRC and LVS; the sign-off's routing check had not ended when this was written |
+| Static IR drop within 3% per rail | 1.80% on VSS (12.6 mV), 0.85% on VDD | 1.77% | met |
+| SLVT at most 35% of cells | 22.6% (44,807 of 198,690) | 23.0% | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 186,884 synthesized (patched copy), 198,690 placed | 180,896 synthesized, 193,790 placed | met |
+| Worst-case event every 1,100 cycles; extender stall under 4% | 1,026 cycles; 2.53% (bench of the patched copy, goals) | same | met |
+| Scan chains shift through | 16 chains, 25,290 flops (project check) | 24,478 flops | met |
+| Power at TT | not read: the run's report had not been written | 68.16 mW | not reported |
 
-Figures are those of release_04's whole sign-off run and project checks
-(layout built from `a6545d4`; runs/release_04.rst, sections 4 and 5),
-which the sign-off at `03f9d8d` repeated; the Release 1.0 column is
-release_02's (`b578fca`).
+Figures are those of eco_c1_02's whole sign-off run and project checks
+(ECO layout built from the files of `0617e21`, views committed there) and release_04's (`a6545d4`, runs/release_04.rst).
 
 What is open:
 
@@ -98,25 +119,26 @@ What is open:
   at the stage's 14 threads (the stock grid: 47,825 MB). That grid is not
   in the flow yet: it needs its own whole run with IR drop and DRC
   judged.
-- **C1's slot limit.** A straight track with one missed layer whose hit
-  before the gap sits in slot 4 or above of its layer forms a second seed
-  and can count twice (Specification, section 4). Searching every slot of
-  the layer two back in both of the seeder's paths starts at 54.63% by the
-  floorplan check (54.31% with the dead logic of netlist_01 removed)
-  against the frozen outline's 53.0 +/- 0.5, since the 28 more older-word
-  slots and their box compares take 775 um2 (run carry_01). Branch
-  `c1-all-slots` holds that change with its case `one_track_gap_slots`,
-  which fails on this RTL, and branch `c1-skip-path` the part that fits
-  (layer L - 1 absent only, 53.47%). Neither is merged or laid out: the
-  complete change needs a decision on the start utilization or the
-  outline.
-- Hold at FF is met by 1.9 ps only, and the older items remain: the route
-  of the buffer ECO (`make eco-route`) and the merged stall registers.
+- **Repeatability of the ECO.** Two runs of the ECO stage's first form
+  (eco_c1_01) gave the same edits but one cell of 188,933 in another
+  orientation, so that stage's mirroring step does not repeat exactly, and
+  eco_c1_02's layout has not been built twice. A rebuild may therefore
+  give models that differ from the committed ones, as for Release 1.1.
+- **Scan chain lengths.** Each of the ECO's 812 new flops joined the chain
+  of its nearest flop, so the chains are 1,625 to 1,844 flops long where
+  Release 1.1's were of equal count (Integration Notes, section 7); the
+  longest sets the shift time.
+- The three sign-off misses of Release 1.2 above, in `signoff/pending`;
+  hold at FF in Release 1.1 is met by 1.9 ps only; and the older items remain: the route of the buffer ECO
+  (`make eco-route`, flow/eco.tcl, last changed at `20b023c`, run eco_03),
+  which stays outside `make gds` and CI and runs on Release 1.1's routed
+  build, and the merged stall registers.
 
 ## Releases
 
 | Release | Built by | Run | Verdict |
 |---|---|---|---|
+| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`) from the files of `0617e21` on rebuild_01's released stages; not yet from a clean checkout | eco_c1_02 | SIGNOFF FAIL: slack open (pending), electrical and clocks failed (now pending); every project check passed; not signed off |
 | 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed). A rebuild (rebuild_01) gave route_11's layout and failed rebuilt against these models |
 | 1.0 | `make signoff` from a clean checkout of `b578fca` (with a 32 GB swap file) | release_02 | SIGNOFF OPEN: slew at 3 pins at SS and 23 at FF; project clock check 129.4 ps |
 
@@ -139,15 +161,18 @@ GDS with an eco stage, the release runs from a clean checkout, the
 hand-off views with their checks (the SDC views stand alone), and on
 Release 1.1's layout timing in both modes at every corner, the port
 window, the register skew and insertion of core_clk, every electrical
-limit, routing, DRC, LVS, IR drop and clock slew. Open: the items above.
+limit, routing, DRC, LVS, IR drop and clock slew; and ECO c1's function
+(the search of every slot, its case, the model and the equivalence of its
+layout's netlist). Open: the items above.
 
 ## Power
 
-The command judges power at TT on the workload: 68.16 mW in Release 1.1
-(release_04, 15.16 mW of it the clock network) and 68.23 mW in Release
-1.0 (release_02, clock network 15.27 mW), with the macros at their
+The command judges power at TT on the workload (its power check passed on
+Release 1.2, eco_c1_02, whose figure is not yet in these notes), 68.16 mW in Release 1.1 (release_04, 15.16 mW of it the clock
+network) and 68.23 mW in Release 1.0 (release_02, clock network 15.27 mW), with the macros at their
 Liberty's 18.93 mW and the specification's assumed 16.0 mW at full read
-rate. The project's own analysis (`make power-corners
+rate. The project's own analysis by unit was not run on Release 1.2; the
+table below is Release 1.1's. That analysis (`make power-corners
 POWER_REFERENCE=build/signoff/mtr/power/instances.tsv`, run in
 release_04's checkout after its sign-off had written the workload
 activity; 7 min 29 s) read Release 1.1's final database, its SPEF and
@@ -182,8 +207,10 @@ the one to compare.
 
 ## Size and HIT_SLOTS
 
-HIT_SLOTS is 32. The placed cell count by unit, with repair buffers and
-without the 6,582 tap cells, is given below.
+HIT_SLOTS is 32. The placed cell count by unit of Release 1.1
+(release_04), with repair buffers and without the 6,582 tap cells, is
+given below. It was not counted again for Release 1.2, whose ECO added 812
+flops and about 5,900 cells to the front (seeder and stage).
 
 | Unit | Cells | Flops | Area (um2) |
 |---|---|---|---|
@@ -220,7 +247,10 @@ It runs the reference model's tests, the self-tests of the project's own
 checks, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan, power grid, scan
 insertion and placement, the floorplan and scan check, and `signoff run
---early` on the placed database. CI's placement (`PLACE_REPAIR=0`, set by
+--early` on the placed database, and then in ECO c1's patched copy the
+model tests, the four-state run, `signoff run signoff/mtr_c1.toml --only
+lock,design,bench,coverage,mutants` and the random-start bench runs
+(`make c1-ci`). CI's placement (`PLACE_REPAIR=0`, set by
 the `ci` target) has no timing drive and no timing repair, because its
 checks read only the legal placement, the chains and the constraints; the
 place stage then takes 6 minutes instead of 48. `build/` is a scratch
@@ -239,14 +269,19 @@ the lowest priority beside release_03's synthesis and placement, in
 sign-off run, with a PATH that led to Debian's python3, which refused pip
 (`.ci/run` then installed python3-pytest from apt), in 14 minutes 18
 seconds at 770ebf9, in 16 minutes 4 seconds at 29111eb beside rebuild_01's
-global route on a new machine, and in 19 minutes 58 seconds at 6cb1f2c.
+global route on a new machine, in 19 minutes 58 seconds at 6cb1f2c, and
+with the ECO's checks in 27 minutes 21 seconds at 68cb141 at the lowest
+priority beside the tree stage and global route of ECO c1's first run.
 
 Other targets:
 
 | Target | Work |
 |---|---|
 | `make gds` | the flow stages synth, floorplan, pdn, scan, place, cts, grt, route, eco, finish and gds, each run again only when the content of its inputs changes |
-| `make signoff` | `make gds`, the hand-off views, then the whole `signoff run`, the project's own checks (four-state, scan shift and its self-test, SLVT share, utilization and outline, clock skew and insertion) and the view checks |
+| `make signoff` | the release, Release 1.2: `make place`, then `make c1-signoff` |
+| `make c1-signoff` | the patched copy in `build/c1/src` (`c1-src`), its synthesis (`c1-synth`), the ECO stage on this build's placement (`c1-place`, run in the copy), then in the copy the frozen stages from the tree to the GDS and `signoff-layout` with signoff/mtr_c1.toml |
+| `make signoff-layout` | `make gds`, the hand-off views, then the whole `signoff run` of `SIGNOFF_CONFIG` (signoff/mtr.toml unless given), the project's own checks (four-state, scan shift and its self-test, SLVT share, utilization and outline, clock skew and insertion) and the view checks; Release 1.1's sign-off at this commit |
+| `make c1-update`, `make c1-picture` | the copy's hand-off views and sign-off record to eco/c1/, and the README's picture from the copy's GDS |
 | `make handoff` | `make gds`, then the hand-off views and their checks (doc/handoff.rst) |
 | `make power-corners` | the project's power by unit at SS, TT and FF from the final database and a sign-off run's workload activity (runs/power_01.rst) |
 | `make bench-random-start` | the bench runs from random and all-ones flop values (in CI) |

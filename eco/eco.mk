@@ -3,13 +3,18 @@
 # ----------------------------------------------------------------------------
 
 # The patched copy of the project and its own build folder. The frozen
-# stages of the copy run on the ECO's placement, so its own place stage is
-# never made there (make -o place).
+# stages of the copy run on the ECO's placement and on the ECO's edits of
+# the global route, so its own place stage is never made there, and its
+# grt stage only inside c1-grt (make -o place -o grt).
 C1_SRC      := build/c1/src
 C1_BUILD    := build/flow
 C1_MAKE      = $(MAKE) -C $(C1_SRC) THREADS=$(THREADS)
 
-.PHONY: c1-src c1-synth c1-place c1-gds c1-signoff c1-ci c1-bench c1-update c1-picture
+.PHONY: c1-src c1-synth c1-place c1-grt c1-gds c1-signoff c1-ci c1-bench c1-update c1-picture
+
+# The copy's place and grt stages are the ECO's own (c1-place, c1-grt), so
+# every later make in the copy leaves them out.
+C1_OWN      := -o place -o grt
 
 # ============================================================================
 # Copy
@@ -45,17 +50,36 @@ c1-place:
 	    mkdir -p $(BUILD)/reports && \
 	    $(OPENROAD) eco/c1/patch.tcl)
 
+# Run inside the copy. The frozen grt stage runs as it is, and its result
+# and hash are kept as 5_grt_frozen.odb and grt_frozen.hash; the ECO's
+# edits on it (eco/c1/fix.tcl, which says why) then write 5_grt.odb, and
+# this stage's hash stands as the copy's grt stage, which the frozen route
+# stage reads. The frozen grt stage reruns only when its own inputs change.
+C1_GRT_INPUTS := $(BUILD)/cts.hash flow/shift_hold.tcl flow/global_route.tcl flow/port_hold.tcl \
+                 constraints/mtr_shift.sdc eco/c1/fix.tcl flow/setup.tcl flow/scenes.tcl constraints/mtr_func.sdc
+
+c1-grt:
+	$(call stage,grt,$(BUILD)/5_grt.odb,$(C1_GRT_INPUTS),\
+	    if [ -f $(BUILD)/grt_frozen.hash ] && [ -f $(BUILD)/5_grt_frozen.odb ]; then \
+	        cp $(BUILD)/grt_frozen.hash $(BUILD)/grt.hash && cp $(BUILD)/5_grt_frozen.odb $(BUILD)/5_grt.odb; \
+	    fi && \
+	    $(MAKE) -o place grt && \
+	    cp $(BUILD)/grt.hash $(BUILD)/grt_frozen.hash && cp $(BUILD)/5_grt.odb $(BUILD)/5_grt_frozen.odb && \
+	    $(OPENROAD) eco/c1/fix.tcl)
+
 # ============================================================================
 # Layout and sign-off
 # ============================================================================
 
 c1-gds: place c1-synth
 	$(C1_MAKE) c1-place C1_BASE=$(abspath $(BUILD))
-	$(C1_MAKE) -o place gds
+	$(C1_MAKE) -o place c1-grt
+	$(C1_MAKE) $(C1_OWN) gds
 
 c1-signoff: place c1-synth
 	$(C1_MAKE) c1-place C1_BASE=$(abspath $(BUILD))
-	$(C1_MAKE) -o place signoff-layout SIGNOFF_CONFIG=signoff/mtr_c1.toml \
+	$(C1_MAKE) -o place c1-grt
+	$(C1_MAKE) $(C1_OWN) signoff-layout SIGNOFF_CONFIG=signoff/mtr_c1.toml \
 	    ROUTE_THREADS=$(ROUTE_THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 # The patched copy's model tests, four-state reset run, sign-off function
@@ -75,10 +99,10 @@ c1-bench:
 # The hand-off views and the sign-off record of the copy's last sign-off
 # run, committed under eco/c1/, and the README's picture
 c1-update:
-	$(C1_MAKE) -o place views-update
+	$(C1_MAKE) $(C1_OWN) views-update
 	cp $(addprefix $(C1_SRC)/views/,$(COMMITTED_VIEWS)) eco/c1/views/
 	cp $(C1_SRC)/runs/signoff.csv eco/c1/signoff.csv
 
 c1-picture:
-	$(C1_MAKE) -o place picture
+	$(C1_MAKE) $(C1_OWN) picture
 	cp $(C1_SRC)/doc/images/mtr_route.png doc/images/mtr_route.png

@@ -111,7 +111,10 @@ if {[llength $sinks] < 16} {
 }
 set sinks [lsort -real -index 0 $sinks]
 set moved [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
-set twin  [odb::dbInst_create $block [$gate getMaster] ${gate_name}_c1]
+# The database keeps the brackets of a register's name escaped, and so
+# must the twin's name, or the netlist and SPEF name a bus bit (run
+# eco_c1_03: the sign-off's extraction could not find its pins).
+set twin  [odb::dbInst_create $block [$gate getMaster] [$gate getName]_c1]
 foreach term {CLK ENA SE} {
     set net [[$gate findITerm $term] getNet]
     if {$net eq "NULL"} {

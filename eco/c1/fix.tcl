@@ -19,8 +19,10 @@
 #      of the SI pin, one at a time, until the pin's hold slack at FF on
 #      global-route parasitics (the new nets without wire) reaches
 #      c1_hold_target. That slack read +11.2 ps on this stage's database
-#      and -8.9 ps at sign-off in eco_c1_02, a loss of 20.1 ps, so the
-#      target is 30 ps.
+#      and -8.9 ps at sign-off in eco_c1_02, a loss of 20.1 ps; with two
+#      buffers it read +31.8 ps here and +1.0 ps at sign-off in eco_c1_03,
+#      a loss of 30.8 ps, since the routed capture clock came later again.
+#      The target is 40 ps, about one buffer more.
 #   2. Capacitance on the net of u_extender/_4332_/Y (sign-off: 23.45 fF
 #      against the 23.04 fF limit of the SLVT AOI21x1). The net runs
 #      about 100 um to a single buffer. A BUFx4 at its midpoint halves
@@ -180,7 +182,7 @@ lappend lines "net [$long getName] of $driver_name/Y: [um $length] um to [[$load
 # 1. Hold buffers ahead of the head of chain 13
 # ============================================================================
 
-set c1_hold_target  30.0
+set c1_hold_target  40.0
 set c1_hold_buffers 4
 set head_name {u_extender/u_used_mask/g_row[18].row[18]$_SDFF_PP0_}
 set head  [c1_inst $head_name]

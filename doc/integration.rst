@@ -17,9 +17,10 @@ the SPEF that the Hand-off Views document describes (section 1). These notes
 give what is needed to place, clock, reset, power and test the block
 without reading its RTL.
 
-These notes describe Release 1.2, the layout of run eco_c1_02: Release 1.1
+These notes describe Release 1.2, the layout of run eco_c1_04: Release 1.1
 with ECO c1, which widens the seeder's search for a carried mark to every
-slot (Specification, section 11.1). It is not signed off: its sign-off left three items open (section 10), and Release 1.1 remains the signed-off layout. Figures that name a run
+slot (Specification, section 11.1). Its sign-off command passed, and its
+Liberty models miss the project's tolerance on some outputs (section 10). Figures that name a run
 come from that run's record in ``runs/``. Figures that rest on the SRAM macros' typical-only
 Liberty view are estimates.
 
@@ -126,17 +127,17 @@ listed below. They are late arrivals at SS, measured from the clock pin.
 ==========  ===================  ===========  =================  ===========
 Run         Parasitics           Clock        Register arrival   Spread
 ==========  ===================  ===========  =================  ===========
-eco_c1_02   extracted, release   core_clk     293.2 to 374.4 ps  81.2 ps
-                                              (mean 336.8 ps)
-eco_c1_02   extracted, release   core_clk     310.0 to 342.1 ps  32.1 ps
+eco_c1_04   extracted, release   core_clk     304.7 to 386.1 ps  81.4 ps
+                                              (mean 348.8 ps)
+eco_c1_04   extracted, release   core_clk     321.5 to 352.7 ps  31.2 ps
                                  SRAM pins
-eco_c1_02   extracted, release   fab_clk      120.5 to 127.0 ps  6.5 ps
-                                              (mean 123.0 ps)
+eco_c1_04   extracted, release   fab_clk      120.5 to 127.1 ps  6.6 ps
+                                              (mean 122.9 ps)
 ==========  ===================  ===========  =================  ===========
 
 The spread is inside the project's limit of 89 ps at SS, and the latest
 register inside the 600 ps limit. The figures are the project's clock check
-on eco_c1_02's extracted layout. The Liberty models carry the shortest and
+on eco_c1_04's extracted layout. The Liberty models carry the shortest and
 longest tree path of each clock (Hand-off Views, section 5).
 
 5 Port Budgets
@@ -314,8 +315,8 @@ fakeram7_64x256   4      3 mW                       12 mW
 fakeram_256x64    2      2 mW                       4 mW
 ================  =====  =========================  ===========
 
-In run eco_c1_02 the static drop of the worse rail was 1.80% (12.6 mV, on
-VSS) and 0.85% on VDD, against the specification's limit of 3% per rail
+In run eco_c1_04 the static drop of the worse rail was 1.80% (12.6 mV, on
+VSS) and 0.86% on VDD, against the specification's limit of 3% per rail
 (Release 1.1: 1.77% on VSS). The limit is shared
 with the chip level, because the drops of the chip's grid, bumps and
 package add to the block's own. The chip level may therefore add at most
@@ -331,26 +332,21 @@ points.
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
 The specification allows SLVT on at most 35% of the cells. In the release
-run eco_c1_02 the share was 22.6% (44,807 of 198,690 cells).
+run eco_c1_04 the share was 22.5% (44,797 of 198,695 cells).
 
 10 Known Limits
 ===============
 
-Release 1.2's sign-off (run eco_c1_02) left the three items below open,
-each with a row in the pending list. Release 1.1 passed every check, with
-its worst hold slack +1.9 ps at FF.
-
-============  =================================================================
-Item          Figure and effect on integration
-============  =================================================================
-hold          One path misses hold in both modes, by 8.9 ps at FF and 0.2 ps
-              at TT: from ``scan_in[13]`` through its port buffer to the scan
-              input of the first flop of chain 13. Its capture clock arrives
-              35.8 ps after the register that the port delays count from.
-              The chip's scan driver of ``scan_in[13]`` must hold its data
-              9 ps longer than the port budget states until it is mended.
-clock slew    Seven clock pins of the fitter's sums see up to 65.4 ps of
-              slew at TT against the 60 ps limit.
-capacitance   One net inside the extender loads its driver with 23.45 fF at
-              most, against that SLVT cell's 23.04 fF limit.
-============  =================================================================
+Release 1.2's sign-off command (run eco_c1_04) passed every check. The
+project's view checks did not: for some outputs, ``ahb_hrdata[10]`` the
+worst, the SS and FF Liberty models give a clock-to-output delay up to
+4.4 ps (SS) and 6.2 ps (FF) shorter than flat timing, against the 2 ps
+tolerance of the Hand-off Views document, because the ECO moved those
+outputs' port buffers up to 40 um from their pins and the model leaves
+out the port wire. A chip top that times these outputs from the models
+should add that much to their clock-to-output delay. The smallest margins that matter at the chip level are hold
+at FF, +1.7 ps (an SRAM data pin), and the head of chain 13, whose
+capture clock arrives after the register that the port delays of
+``scan_in[13]`` count from, so that its input path carries three hold
+buffers. Release 1.1 passed every check as well, with its worst hold slack
++1.9 ps at FF.

@@ -14,13 +14,17 @@ Release 1.2
 -------------
 
 Release 1.2 of the MIP-track rejector is Release 1.1 with ECO c1, the
-layout of run ``eco_c1_02`` (runs/eco_c1_02.rst). Its sign-off ran in ECO c1's patched copy with the files of commit
-``0617e21``, which holds the run's hand-off views, and did not pass: the
-slack check was open on one hold path (FF -8.9 ps, TT -0.2 ps), and the
-electrical check (one pin 0.3 fF over its capacitance limit) and the
-clocks check (clock slew up to 65.4 ps at 7 clock pins at TT) failed.
-Every other check of the run and every project check passed. Release 1.2
-is not signed off, and Release 1.1 stays the signed-off release.
+layout of run ``eco_c1_04`` (runs/eco_c1_04.rst), built in ECO c1's
+patched copy from the files of commit ``6f90039``. Its whole sign-off ran
+in the copy with the run's own hand-off views and gave **SIGNOFF PASS**
+(29 checks passed; lock, antenna, levels, faults and record not
+applicable), and the project's layout checks passed, but its view checks
+failed on the Liberty models' clock-to-output arcs (section 1.2.4). The
+commit of these notes holds the run's views and sign-off record
+(eco/c1/signoff.csv). The release has not yet been built by one ``make
+signoff`` from a clean checkout on an empty build folder. Release 1.2 is
+therefore not yet signed off, and Release 1.1 stays the signed-off
+release.
 
 1.2.2 What Changed from Release 1.1, and Why
 --------------------------------------------
@@ -46,6 +50,17 @@ is not signed off, and Release 1.1 stays the signed-off release.
   new cells left global-route overflow that did not fall (eco_c1_01), so
   the stage spreads the released placement again with a
   routability-driven incremental placement before the frozen stages run.
+- The first layout of the ECO (eco_c1_02) missed three sign-off items
+  that no threshold-flavor swap could mend: hold at FF from
+  ``scan_in[13]`` to the head of chain 13 (-8.9 ps), the capacitance of
+  one 102 um net in the extender (0.4 fF over) and clock slew at TT at 7
+  registers of one clock gate's leaf in the fitter's sums (65.4 ps). A
+  second ECO stage (eco/c1/fix.tcl, run as the copy's grt stage by ``make
+  c1-grt``) edits the frozen grt stage's database: three BUFx2 ahead of
+  that SI pin, a BUFx4 at the midpoint of that net, and a twin of the
+  clock gate on the same clock, enable and test enable that takes the
+  lower half of its 22 registers. The frozen route, eco, finish and gds
+  stages then run from it (eco_c1_03, eco_c1_04).
 - The scan chains are no longer of equal count: each new flop joined the
   chain of its nearest flop (1,625 to 1,844 flops, Integration Notes,
   section 7).
@@ -57,39 +72,48 @@ The main figures of both releases are listed below.
 
 =========================================  ==============  ==============
 Figure (specification's limit)             Release 1.1     Release 1.2
-                                           (release_04)    (eco_c1_02)
+                                           (release_04)    (eco_c1_04)
 =========================================  ==============  ==============
-Setup, func, SS (ps)                       +7.5            +3.6
-Hold, both modes, SS / TT / FF (ps)        +17.0 / +9.7    +13.2 / -0.2
-                                           / +1.9          / -8.9
-Shift setup at SS (ps)                     +435.5          +473.2
-core_clk register skew at SS, project      72.9            81.2
+Setup, func, SS (ps)                       +7.5            +4.1
+Hold, both modes, SS / TT / FF (ps)        +17.0 / +9.7    +8.9 / +5.2
+                                           / +1.9          / +1.7
+Shift setup at SS (ps)                     +435.5          +473.4
+Port skew at SS (44.45 ps)                 36.1            16.8
+core_clk register skew at SS, project      72.9            81.4
 check (89 ps)
-core_clk insertion at SS (600 ps)          379.6           374.4
-Clock slew at TT (60 ps)                   43.4            65.4
-Pins over the capacitance limit            none            1
+core_clk insertion at SS (600 ps)          379.6           386.1
+Clock slew at TT (60 ps)                   43.4            42.5
+Pins over the slew or load limits          none            none
 Static IR drop (3%)                        1.77%           1.80%
-Logic cells, placed                        193,790         198,690
+Power at TT on the workload (mW)           68.16           68.42
+Logic cells, placed                        193,790         198,695
 Final utilization                          55.9%           57.1%
-SLVT share (35%)                           23.0%           22.6%
+SLVT share (35%)                           23.0%           22.5%
 Scan flops, longest chain                  24,478, 1,626   25,290, 1,844
-Router peak (MB)                           47,817          47,791
+Router peak (MB)                           47,817          47,792
 =========================================  ==============  ==============
 
 1.2.4 Open
 ----------
 
-- The ECO stage's mirroring step does not repeat exactly (one cell of
-  188,933 between two runs of eco_c1_01's stage), and eco_c1_02's layout
-  has not been built twice, so a rebuild can give models that differ from
-  the committed ones.
+- The view checks fail: the SS and FF Liberty models give some outputs a
+  clock-to-output delay up to 4.4 ps (SS, 41 of 568 arcs) and 6.2 ps (FF,
+  27 arcs) shorter than flat timing, against a tolerance of 2 ps. The
+  ECO's placement spread moved those outputs' port buffers up to 40 um
+  from their pins (``ahb_hrdata[10]``, ``scan_out[11]``), and the model's
+  table leaves out the port wire's resistance. The port buffers must be
+  held at their pins through the spread, or moved back before the route.
+- Release 1.2 has not been built by one ``make signoff`` from a clean
+  checkout on an empty build folder: eco_c1_04 reused rebuild_01's
+  released stages and eco_c1_02's copy stages up to the frozen global
+  route. The ECO stage's mirroring step does not repeat exactly (one cell
+  of 188,933 between two runs of eco_c1_01's stage), the layout has not
+  been built twice, and eco/c1/fix.tcl finds its edits by the names of
+  eco_c1_02's build and stops if one is missing, so a rebuild can give
+  models that differ from the committed ones or stop in that stage.
+- Hold at FF is met by 1.7 ps (an SRAM data pin).
 - Router memory and the repeatability of the global route, as in Release
   1.1 (section 1.1.4).
-- The three sign-off misses above (``signoff/pending``): the hold path
-  needs a hold buffer by a scripted ECO on the routed database, the
-  capacitance miss a slew pass that keeps the SLVT twin's limit, and the
-  clock slew a spread that keeps the released cells within their leaf
-  clusters or a leaf driver split.
 
 1.2.5 Rebuilding
 ----------------

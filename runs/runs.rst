@@ -335,4 +335,20 @@ eco_c1_02   Release 1.2: ECO c1 with the released placement spread again
             -8.9 ps at FF on one scan_in[13] path (pending), one pin over
             its capacitance limit and clock slew 65.4 ps at TT; every
             project check passes (eco_c1_02.rst)
+eco_c1_03   ECO c1 with a second ECO stage on the frozen global route
+            (eco/c1/fix.tcl): two hold buffers at the head of chain 13, a
+            repeater on the 102 um net and a twin of one clock gate; router
+            0 violations after iteration 6; slack, electrical and clocks
+            pass (hold +1.0 ps at FF), but the twin's unescaped name left
+            its four nets without parasitics (parasitics failed, power and
+            ir could not run); sign-off stopped after clocks
+            (eco_c1_03.rst)
+eco_c1_04   Release 1.2: eco_c1_03 with the twin named as the database
+            names it and a third hold buffer; router 0 violations after
+            iteration 6 (peak 47,792 MB), SS setup +4.1 ps, hold +1.7 ps at
+            FF, clock slew 42.5 ps at TT; SIGNOFF PASS (29 passed) and
+            the layout checks pass; the view checks fail on clock-to-output
+            arcs (up to -4.4 ps at SS and -6.2 ps at FF against 2 ps),
+            since the ECO's spread moved output port buffers up to 40 um
+            from their pins (eco_c1_04.rst)
 ==========  =================================================================

@@ -12,11 +12,11 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of Release 1.2 (run eco_c1_02, ECO c1 on Release 1.1),
+Routed layout of Release 1.2 (run eco_c1_04, ECO c1 on Release 1.1),
 309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
 (orange), M6 (purple) and M7 (light blue, with the power grid's M7
 straps); the open boxes are the four hit-list and two geometry macros.
-The picture is generated from eco_c1_02's GDS by flow/route_picture.py,
+The picture is generated from eco_c1_04's GDS by flow/route_picture.py,
 with the command of `make c1-picture`.
 
 ## Status: Release 1.2
@@ -38,56 +38,64 @@ new logic of the 64 changed mark registers and 5,051 copied cells
 (eco/c1/plan.py finds them by comparing the two synthesized netlists),
 removes 150 dead cells, spreads the placement again from where it stands,
 joins each new flop to the chain of its nearest flop and repairs timing.
-The frozen tree, global-route, route, eco, finish and gds stages, the
-views and the sign-off then run in the copy, judged by
+The frozen tree and global-route stages then run in the copy, and a
+second ECO stage (eco/c1/fix.tcl, `make c1-grt`) edits the global-routed
+database for the three misses of the first layout (run eco_c1_02): three
+hold buffers ahead of the head of chain 13, a repeater on a 102 um net in
+the extender, and a twin of one clock gate of the fitter's sums that takes
+half of its 22 registers. The frozen route, eco, finish and gds stages,
+the views and the sign-off then run in the copy, judged by
 signoff/mtr_c1.toml: the same locked limits, a `[frozen]` table that
 holds the ports, pin shapes, pin order and outline of the released
 placement, and goals on the worst-case event interval and the stall
 share. The floorplan is Release 1.1's, so the start utilization stays
 53.37%; the ECO's cells raise the final figure (table below).
 
-The sign-off of Release 1.2 (run eco_c1_02, runs/eco_c1_02.rst) ran in
-the copy at commit `0617e21`, which holds the run's own hand-off views,
-and did not pass. Its slack check is open on the pending row of one path
-(hold at FF -8.9 ps and at TT -0.2 ps, from `scan_in[13]` to the head of
-chain 13, in both modes), and two checks failed on misses that were not
-yet listed and now stand in `signoff/pending`: electrical (one pin 0.3 fF
-over its SLVT cell's 23.04 fF capacitance limit after the eco stage's
-slew swap) and clocks (clock slew at TT up to 65.4 ps at 7 of 25,290
-clock pins against 60 ps). Function, equivalence with the patched
-synthesized netlist and with the patched RTL, coverage, mutants, the
-[frozen] table, LVS, DRC, the grid, IR drop, crossings, power and every
-project check passed; the routing, goals and record checks had not ended
-when this was written (section 4 of the run record).
-Release 1.2 is therefore **not signed off**, and Release 1.1 stays the
-signed-off release; ECO c1's function is closed and its layout is open on
-those three items.
+Release 1.2 is the layout of run eco_c1_04 (runs/eco_c1_04.rst), built
+in the copy from the files of `6f90039`. Its whole sign-off ran in the copy
+with the run's own hand-off views, which the release commit holds in
+eco/c1/views, and gave **SIGNOFF PASS** (29 checks passed; lock, antenna,
+levels, faults and record not applicable). The project's layout checks
+(four-state, scan shift, SLVT share, utilization, clock skew and
+insertion) passed, but its view checks failed: the SS and FF Liberty
+models' clock-to-output arcs of some outputs are faster than flat timing
+by up to 4.4 ps at SS (41 of 568 arcs) and 6.2 ps at FF (27 arcs), against
+the 2 ps tolerance (doc/handoff.rst). The ECO's placement spread moved
+those outputs' port buffers up to 40 um from their pins
+(`ahb_hrdata[10]`, `scan_out[11]`), and the table leaves out the port
+wire's resistance. Release 1.2 is therefore **not yet signed off**: the
+command passes, the project's view checks do not, and it has not been
+built by one `make signoff` from a clean checkout on an empty build folder
+(the released stages came from rebuild_01's clean build and the copy's
+stages up to the global route from eco_c1_02's run). Release 1.1 stays the
+signed-off release. The open items are below.
 
-| Target (specification) | Release 1.2 (eco_c1_02) | Release 1.1 (release_04) | State |
+| Target (specification) | Release 1.2 (eco_c1_04) | Release 1.1 (release_04) | State |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | +3.6 ps, TNS 0 (func) | +7.5 ps, TNS 0 | met |
-| core_clk hold at SS, TT and FF, both modes | +13.2 ps at SS; -0.2 ps at TT and -8.9 ps at FF on one scan_in[13] path | +17.0, +9.7, +1.9 ps | open (pending row) |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | +4.1 ps, TNS 0 (func) | +7.5 ps, TNS 0 | met |
+| core_clk hold at SS, TT and FF, both modes | +8.9, +5.2, +1.7 ps | +17.0, +9.7, +1.9 ps | met |
 | fab_clk 2.5 ns setup at SS | no failing endpoint | no failing endpoint | met |
 | Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | passes | met |
-| Modes func and scan shift (100 MHz) | shift setup +473.2 ps at SS; shift hold as in function | +435.5 ps | met but hold |
+| Modes func and scan shift (100 MHz) | shift setup +473.4 ps at SS; shift hold as in function | +435.5 ps | met |
 | hit_* 400 ps, res_* 578 ps, ahb_* 1.25 ns in and out | no failing endpoint | no failing endpoint | met |
-| Port registers near the mean (port skew 44.45 ps) | clocks check's port item passes | 36.1 ps | met |
-| core_clk register skew at SS, project check (89 ps) | 81.2 ps | 72.9 ps | met |
-| core_clk insertion at SS (600 ps) | 374.4 ps | 379.6 ps | met |
-| Clock slew 60 ps at TT | 65.4 ps at 7 of 25,290 clock pins | 43.4 ps | missed (pending row) |
-| Slew 0.32 ns, load and fanout, both modes, every corner | one pin 0.3 fF over its capacitance limit | none over | missed (pending row) |
+| Port registers near the mean (port skew 44.45 ps) | 16.8 ps | 36.1 ps | met |
+| core_clk register skew at SS, project check (89 ps) | 81.4 ps | 72.9 ps | met |
+| core_clk insertion at SS (600 ps) | 386.1 ps | 379.6 ps | met |
+| Clock slew 60 ps at TT | 42.5 ps | 43.4 ps | met |
+| Slew 0.32 ns, load and fanout, both modes, every corner | none over (worst slew 319.1 ps at SS, worst load 18.87 fF against 23.04 fF) | none over | met |
 | Outline 3:2, long edges north and south | die 309.42 x 206.28 um, core 305.10 x 201.96 um, held by the [frozen] table | same | met |
 | Starting utilization 53% | 53.37% start (Release 1.1's floorplan), 57.1% after the ECO | 53.37%, 55.9% | met |
-| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, DRC passes, LVS passes | same | met by the router, DRC and LVS; the sign-off's routing check had not ended when this was written |
-| Static IR drop within 3% per rail | 1.80% on VSS (12.6 mV), 0.85% on VDD | 1.77% | met |
-| SLVT at most 35% of cells | 22.6% (44,807 of 198,690) | 23.0% | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 186,884 synthesized (patched copy), 198,690 placed | 180,896 synthesized, 193,790 placed | met |
+| Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations; routing, DRC and LVS checks pass | same | met |
+| Static IR drop within 3% per rail | 1.80% on VSS (12.6 mV), 0.86% on VDD | 1.77% | met |
+| SLVT at most 35% of cells | 22.5% (44,797 of 198,695) | 23.0% | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 186,878 synthesized (patched copy), 198,695 placed | 180,896 synthesized, 193,790 placed | met |
 | Worst-case event every 1,100 cycles; extender stall under 4% | 1,026 cycles; 2.53% (bench of the patched copy, goals) | same | met |
 | Scan chains shift through | 16 chains, 25,290 flops (project check) | 24,478 flops | met |
-| Power at TT | not read: the run's report had not been written | 68.16 mW | not reported |
+| Power at TT | 68.42 mW on the workload | 68.16 mW | reported |
 
-Figures are those of eco_c1_02's whole sign-off run and project checks
-(ECO layout built from the files of `0617e21`, views committed there) and release_04's (`a6545d4`, runs/release_04.rst).
+Figures are those of eco_c1_04's whole sign-off run and project checks
+(ECO layout built from the files of `6f90039`) and release_04's
+(`a6545d4`, runs/release_04.rst).
 
 What is open:
 
@@ -119,17 +127,36 @@ What is open:
   at the stage's 14 threads (the stock grid: 47,825 MB). That grid is not
   in the flow yet: it needs its own whole run with IR drop and DRC
   judged.
-- **Repeatability of the ECO.** Two runs of the ECO stage's first form
-  (eco_c1_01) gave the same edits but one cell of 188,933 in another
-  orientation, so that stage's mirroring step does not repeat exactly, and
-  eco_c1_02's layout has not been built twice. A rebuild may therefore
-  give models that differ from the committed ones, as for Release 1.1.
+- **Liberty models of Release 1.2.** The view checks fail on the
+  clock-to-output arcs of outputs whose port buffers the ECO's spread
+  moved away from their pins (above): up to 4.4 ps at SS and 6.2 ps at FF
+  faster than flat timing, against 2 ps. A chip top that reads the models
+  would see those outputs a few ps early; the block's own port budgets
+  pass in the sign-off. The mend is to hold the port buffers at their pins
+  through the ECO's spread (eco/c1/patch.tcl) or to move them back before
+  the route; neither is built yet.
+- **Clean build of Release 1.2.** No single `make signoff` has yet built
+  Release 1.2 from a clean checkout on an empty build folder: eco_c1_04
+  reused rebuild_01's released stages and eco_c1_02's copy stages up to
+  the frozen global route (both found unchanged by make). Two runs of the
+  ECO stage's first form (eco_c1_01) gave the same edits but one cell of
+  188,933 in another orientation, so that stage's mirroring step does not
+  repeat exactly, and the layout has not been built twice. A rebuild may
+  therefore give models that differ from the committed ones, as for
+  Release 1.1, and eco/c1/fix.tcl finds its three edits by the names of
+  eco_c1_02's build (the gate `u_icg_clone_1` of the fitter's sums, the
+  net of `u_extender/_4332_` and the head of chain 13) and stops when one
+  is missing or changed.
+- **Hold at FF.** The worst hold slack of Release 1.2 at FF is +1.7 ps (an
+  SRAM data pin), and the head of chain 13 gained 30.4 ps from its three
+  buffers on global-route parasitics while the routed capture clock kept
+  the margin small there (eco_c1_03 read +1.0 ps at sign-off with two).
 - **Scan chain lengths.** Each of the ECO's 812 new flops joined the chain
   of its nearest flop, so the chains are 1,625 to 1,844 flops long where
   Release 1.1's were of equal count (Integration Notes, section 7); the
   longest sets the shift time.
-- The three sign-off misses of Release 1.2 above, in `signoff/pending`;
-  hold at FF in Release 1.1 is met by 1.9 ps only; and the older items remain: the route of the buffer ECO
+- The older items remain: hold at FF in Release 1.1 is met by 1.9 ps only;
+  the route of the buffer ECO
   (`make eco-route`, flow/eco.tcl, last changed at `20b023c`, run eco_03),
   which stays outside `make gds` and CI and runs on Release 1.1's routed
   build, and the merged stall registers.
@@ -138,7 +165,7 @@ What is open:
 
 | Release | Built by | Run | Verdict |
 |---|---|---|---|
-| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`) from the files of `0617e21` on rebuild_01's released stages; not yet from a clean checkout | eco_c1_02 | SIGNOFF FAIL: slack open (pending), electrical and clocks failed (now pending); every project check passed; not signed off |
+| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`, with the edits of eco/c1/fix.tcl) from the files of `6f90039` on rebuild_01's released stages; its views and `eco/c1/signoff.csv` are committed with these notes; not yet from a clean checkout | eco_c1_04 | SIGNOFF PASS (29 passed); layout checks pass; view checks fail (Liberty clock-to-output arcs); not signed off |
 | 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed). A rebuild (rebuild_01) gave route_11's layout and failed rebuilt against these models |
 | 1.0 | `make signoff` from a clean checkout of `b578fca` (with a 32 GB swap file) | release_02 | SIGNOFF OPEN: slew at 3 pins at SS and 23 at FF; project clock check 129.4 ps |
 
@@ -161,14 +188,15 @@ GDS with an eco stage, the release runs from a clean checkout, the
 hand-off views with their checks (the SDC views stand alone), and on
 Release 1.1's layout timing in both modes at every corner, the port
 window, the register skew and insertion of core_clk, every electrical
-limit, routing, DRC, LVS, IR drop and clock slew; and ECO c1's function
-(the search of every slot, its case, the model and the equivalence of its
-layout's netlist). Open: the items above.
+limit, routing, DRC, LVS, IR drop and clock slew; and ECO c1: its
+function (the search of every slot, its case, the model and the
+equivalence of its layout's netlist) and Release 1.2's layout against
+every target of the sign-off command (eco_c1_04). Open: the items above.
 
 ## Power
 
-The command judges power at TT on the workload (its power check passed on
-Release 1.2, eco_c1_02, whose figure is not yet in these notes), 68.16 mW in Release 1.1 (release_04, 15.16 mW of it the clock
+The command judges power at TT on the workload: 68.42 mW in Release 1.2
+(eco_c1_04), 68.16 mW in Release 1.1 (release_04, 15.16 mW of it the clock
 network) and 68.23 mW in Release 1.0 (release_02, clock network 15.27 mW), with the macros at their
 Liberty's 18.93 mW and the specification's assumed 16.0 mW at full read
 rate. The project's own analysis by unit was not run on Release 1.2; the
@@ -271,7 +299,10 @@ sign-off run, with a PATH that led to Debian's python3, which refused pip
 seconds at 770ebf9, in 16 minutes 4 seconds at 29111eb beside rebuild_01's
 global route on a new machine, in 19 minutes 58 seconds at 6cb1f2c, and
 with the ECO's checks in 27 minutes 21 seconds at 68cb141 at the lowest
-priority beside the tree stage and global route of ECO c1's first run.
+priority beside the tree stage and global route of ECO c1's first run,
+in 38 minutes 41 seconds at 0617e21, and in 20 minutes 32 seconds at
+4a24022 at the lowest priority beside the views and sign-off of run
+eco_c1_03.
 
 Other targets:
 
@@ -279,7 +310,7 @@ Other targets:
 |---|---|
 | `make gds` | the flow stages synth, floorplan, pdn, scan, place, cts, grt, route, eco, finish and gds, each run again only when the content of its inputs changes |
 | `make signoff` | the release, Release 1.2: `make place`, then `make c1-signoff` |
-| `make c1-signoff` | the patched copy in `build/c1/src` (`c1-src`), its synthesis (`c1-synth`), the ECO stage on this build's placement (`c1-place`, run in the copy), then in the copy the frozen stages from the tree to the GDS and `signoff-layout` with signoff/mtr_c1.toml |
+| `make c1-signoff` | the patched copy in `build/c1/src` (`c1-src`), its synthesis (`c1-synth`), the ECO stage on this build's placement (`c1-place`, run in the copy), then in the copy the frozen tree and global-route stages, the ECO's edits of the global route (`c1-grt`, eco/c1/fix.tcl), the frozen stages from the route to the GDS and `signoff-layout` with signoff/mtr_c1.toml |
 | `make signoff-layout` | `make gds`, the hand-off views, then the whole `signoff run` of `SIGNOFF_CONFIG` (signoff/mtr.toml unless given), the project's own checks (four-state, scan shift and its self-test, SLVT share, utilization and outline, clock skew and insertion) and the view checks; Release 1.1's sign-off at this commit |
 | `make c1-update`, `make c1-picture` | the copy's hand-off views and sign-off record to eco/c1/, and the README's picture from the copy's GDS |
 | `make handoff` | `make gds`, then the hand-off views and their checks (doc/handoff.rst) |

@@ -138,6 +138,12 @@ incremental global placement (eco_c1_02) moved them, since it spreads every
 movable cell, port buffers included. eco_c1_02's layout has the same
 placement, but its view checks never ended, so this was not seen there.
 
+The four SDC views passed (func and shift at SS and FF, every port slack
+within 0.001 ps of the block's own SDC). The view check ended with
+``VIEWS CHECK FAIL Liberty SS,Liberty FF`` at 18:01, and make then
+stopped, so the view checks' self-tests (``views-check-selftests``) did
+not run on this layout.
+
 5 What Is Open
 ==============
 

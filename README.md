@@ -94,7 +94,8 @@ signed-off release. The open items are below.
 | Power at TT | 68.42 mW on the workload | 68.16 mW | reported |
 
 Figures are those of eco_c1_04's whole sign-off run and project checks
-(ECO layout built from the files of `6f90039`) and release_04's
+(ECO layout built from the files of `6f90039`; its views and sign-off
+record committed at `13f54eb`) and release_04's
 (`a6545d4`, runs/release_04.rst).
 
 What is open:
@@ -165,7 +166,7 @@ What is open:
 
 | Release | Built by | Run | Verdict |
 |---|---|---|---|
-| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`, with the edits of eco/c1/fix.tcl) from the files of `6f90039` on rebuild_01's released stages; its views and `eco/c1/signoff.csv` are committed with these notes; not yet from a clean checkout | eco_c1_04 | SIGNOFF PASS (29 passed); layout checks pass; view checks fail (Liberty clock-to-output arcs); not signed off |
+| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`, with the edits of eco/c1/fix.tcl) from the files of `6f90039` on rebuild_01's released stages; its views and `eco/c1/signoff.csv` are committed at `13f54eb`; not yet from a clean checkout | eco_c1_04 | SIGNOFF PASS (29 passed); layout checks pass; view checks fail (Liberty clock-to-output arcs); not signed off |
 | 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed). A rebuild (rebuild_01) gave route_11's layout and failed rebuilt against these models |
 | 1.0 | `make signoff` from a clean checkout of `b578fca` (with a 32 GB swap file) | release_02 | SIGNOFF OPEN: slew at 3 pins at SS and 23 at FF; project clock check 129.4 ps |
 
@@ -300,9 +301,10 @@ seconds at 770ebf9, in 16 minutes 4 seconds at 29111eb beside rebuild_01's
 global route on a new machine, in 19 minutes 58 seconds at 6cb1f2c, and
 with the ECO's checks in 27 minutes 21 seconds at 68cb141 at the lowest
 priority beside the tree stage and global route of ECO c1's first run,
-in 38 minutes 41 seconds at 0617e21, and in 20 minutes 32 seconds at
+in 38 minutes 41 seconds at 0617e21, in 20 minutes 32 seconds at
 4a24022 at the lowest priority beside the views and sign-off of run
-eco_c1_03.
+eco_c1_03, and in 17 minutes 28 seconds at 13f54eb beside eco_c1_04's
+view checks.
 
 Other targets:
 

@@ -229,6 +229,47 @@ puts "ECO c1: $removed dead cells removed"
 # 24,000 for 19 iterations. The released placement is therefore spread
 # again from where it stands, with the new cells unplaced, by a
 # routability-driven incremental placement at the place stage's density.
+#
+# The port cells stay where the frozen place stage set them: every cell
+# with a pin on the net of a signal port other than the two clocks (the
+# port buffers and the scan enable's buffer). The hand-off timing models
+# leave out the wire between such a cell and its pin, so a spread that
+# moves the cell away from the pin makes the model's port arcs faster
+# than flat timing (run eco_c1_04: up to 42 um). They are held FIRM
+# through the spread and every later step of this stage, checked at the
+# end, and given back their released status before the database is
+# written.
+set port_cells [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fab_clk}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] > 4} {
+        error "ECO c1: port [$bterm getName] has [llength $cells] cells on its net, not a port buffer"
+    }
+    foreach inst $cells {
+        if {![$inst isPlaced]} {
+            error "ECO c1: port cell [$inst getName] of [$bterm getName] is not placed"
+        }
+        if {![dict exists $port_cells $inst]} {
+            dict set port_cells $inst [list [$inst getLocation] [$inst getPlacementStatus]]
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+puts "ECO c1: [dict size $port_cells] port cells held at their released positions"
+
 global_placement -incremental -routability_driven -density 0.62
 detailed_placement
 
@@ -319,6 +360,20 @@ report_tns -digits 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+set moved 0
+dict for {inst held} $port_cells {
+    lassign $held location status
+    if {[$inst getLocation] ne $location} {
+        puts "ECO c1: port cell [$inst getName] moved from $location to [$inst getLocation]"
+        incr moved
+    }
+    $inst setPlacementStatus $status
+}
+if {$moved} {
+    error "ECO c1: $moved port cells moved"
+}
+puts "ECO c1: [dict size $port_cells] port cells at their released positions"
 
 global_connect
 check_power_grid -net VDD

@@ -52,11 +52,12 @@ c1-place:
 
 # Run inside the copy. The frozen grt stage runs as it is, and its result
 # and hash are kept as 5_grt_frozen.odb and grt_frozen.hash; the ECO's
-# edits on it (eco/c1/fix.tcl, which says why) then write 5_grt.odb, and
+# edits on it (eco/c1/fix.tcl, which says why, with the clock slews that
+# eco/c1/leaves.tcl reads at TT) then write 5_grt.odb, and
 # this stage's hash stands as the copy's grt stage, which the frozen route
 # stage reads. The frozen grt stage reruns only when its own inputs change.
 C1_GRT_INPUTS := $(BUILD)/cts.hash flow/shift_hold.tcl flow/global_route.tcl flow/port_hold.tcl \
-                 constraints/mtr_shift.sdc eco/c1/fix.tcl flow/setup.tcl flow/scenes.tcl constraints/mtr_func.sdc
+                 constraints/mtr_shift.sdc eco/c1/leaves.tcl eco/c1/fix.tcl flow/setup.tcl flow/scenes.tcl constraints/mtr_func.sdc
 
 c1-grt:
 	$(call stage,grt,$(BUILD)/5_grt.odb,$(C1_GRT_INPUTS),\
@@ -65,7 +66,7 @@ c1-grt:
 	    fi && \
 	    $(MAKE) -o place grt && \
 	    cp $(BUILD)/grt.hash $(BUILD)/grt_frozen.hash && cp $(BUILD)/5_grt.odb $(BUILD)/5_grt_frozen.odb && \
-	    $(OPENROAD) eco/c1/fix.tcl)
+	    $(OPENROAD) eco/c1/leaves.tcl && $(OPENROAD) eco/c1/fix.tcl)
 
 # ============================================================================
 # Layout and sign-off

@@ -10,10 +10,17 @@
 # pin slew at TT in ps, clock pins) is what fix.tcl reads for its third
 # edit.
 
+# flow/setup.tcl reads the SS libraries; the TT libraries are read after
+# them and make the session's one scene, as load_scenes (flow/scenes.tcl)
+# makes its two.
 source flow/setup.tcl
 source flow/scenes.tcl
-foreach lib [corner_libs TT] {
+foreach lib [lrange [corner_libs TT] 0 end-2] {
     read_liberty $lib
+}
+define_scene tt -mode default -liberty [corner_libs TT]
+if {[llength [sta::scenes]] != 1} {
+    error "leaves.tcl: [llength [sta::scenes]] scenes, not the TT scene alone"
 }
 
 set reports $build/reports

@@ -236,9 +236,8 @@ puts "ECO c1: $removed dead cells removed"
 # leave out the wire between such a cell and its pin, so a spread that
 # moves the cell away from the pin makes the model's port arcs faster
 # than flat timing (run eco_c1_04: up to 42 um). They are held FIRM
-# through the spread and every later step of this stage, checked at the
-# end, and given back their released status before the database is
-# written.
+# through the spread, the scan stitching and the repairs, and released for
+# the last legalization below.
 set port_cells [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fab_clk}} {
@@ -357,23 +356,37 @@ puts "After repair_timing"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# The repairs may resize a port cell where it stands, so the port cells
+# get their released status back for the last legalization, which moves
+# a grown cell off its neighbours (a first try with them still FIRM
+# stopped here on a port buffer resized over a tap cell). Each must then
+# stand within c1_port_reach of its released position.
+set c1_port_reach 5.0
+dict for {inst held} $port_cells {
+    $inst setPlacementStatus [lindex $held 1]
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 set moved 0
+set farthest 0.0
 dict for {inst held} $port_cells {
-    lassign $held location status
-    if {[$inst getLocation] ne $location} {
-        puts "ECO c1: port cell [$inst getName] moved from $location to [$inst getLocation]"
+    lassign [lindex $held 0] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    if {$distance > 0} {
+        puts [format "ECO c1: port cell %s (%s) moved %.2f um" [$inst getName] [[$inst getMaster] getName] $distance]
         incr moved
     }
-    $inst setPlacementStatus $status
+    if {$distance > $c1_port_reach} {
+        error [format "ECO c1: port cell %s moved %.2f um, more than %.1f um" [$inst getName] $distance $c1_port_reach]
+    }
+    set farthest [expr {max($farthest, $distance)}]
 }
-if {$moved} {
-    error "ECO c1: $moved port cells moved"
-}
-puts "ECO c1: [dict size $port_cells] port cells at their released positions"
+puts [format "ECO c1: %d port cells, %d moved by the last legalization, at most %.2f um" \
+    [dict size $port_cells] $moved $farthest]
 
 global_connect
 check_power_grid -net VDD

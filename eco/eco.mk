@@ -56,10 +56,11 @@ c1-place:
 # eco/c1/leaves.tcl reads at TT) then write 5_grt.odb, and
 # this stage's hash stands as the copy's grt stage, which the frozen route
 # stage reads. The frozen grt stage reruns only when its own inputs change.
+# The frozen tree stage comes first, since its hash is one of the inputs.
 C1_GRT_INPUTS := $(BUILD)/cts.hash flow/shift_hold.tcl flow/global_route.tcl flow/port_hold.tcl \
                  constraints/mtr_shift.sdc eco/c1/leaves.tcl eco/c1/fix.tcl flow/setup.tcl flow/scenes.tcl constraints/mtr_func.sdc
 
-c1-grt:
+c1-grt: cts
 	$(call stage,grt,$(BUILD)/5_grt.odb,$(C1_GRT_INPUTS),\
 	    if [ -f $(BUILD)/grt_frozen.hash ] && [ -f $(BUILD)/5_grt_frozen.odb ]; then \
 	        cp $(BUILD)/grt_frozen.hash $(BUILD)/grt.hash && cp $(BUILD)/5_grt_frozen.odb $(BUILD)/5_grt.odb; \

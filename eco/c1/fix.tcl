@@ -23,10 +23,11 @@
 #      was the port buffer alone: the SI pin read +11.2 ps of hold at FF
 #      on this stage's parasitics and -8.9 ps at sign-off, a loss of
 #      20.1 ps (30.8 ps in eco_c1_03, where the routed capture clock came
-#      later again). BUFx2 buffers go ahead of each head's SI pin, one at
-#      a time, until its hold slack at FF on global-route parasitics (the
-#      new nets without wire) reaches c1_hold_target, as long as its
-#      setup slack at SS stays above c1_setup_floor.
+#      later again). BUFx2 buffers go ahead of each head's SI pin, one a
+#      round, with the changed nets routed again incrementally after each
+#      round, until its hold slack at FF on global-route parasitics
+#      reaches c1_hold_target, as long as its setup slack at SS stays
+#      above c1_setup_floor.
 #   2. Long nets with little capacitance margin. In eco_c1_02 the 102.5 um
 #      net of u_extender/_4332_ (AOI21x1, one load) read 23.45 fF at
 #      sign-off against the 23.04 fF limit, although the frozen grt stage's
@@ -112,7 +113,7 @@ lappend lines {*}[report_slack "global-route parasitics, before the edits"]
 set c1_clock_slew_target 48.0
 set c1_clock_twins_max   24
 set c1_long_net          60.0
-set c1_cap_share         0.80
+set c1_cap_share         0.75
 set c1_cap_buffers_max   40
 set c1_hold_target       40.0
 set c1_hold_buffers      4
@@ -126,12 +127,16 @@ if {![file exists $leaves_file]} {
 }
 set twins {}
 set leaf_rows 0
+set worst_leaves {}
 set file [open $leaves_file]
 while {[gets $file row] >= 0} {
     if {![regexp {^(\S+)\t([0-9.]+)\t([0-9]+)$} $row -> name slew count]} {
         error "fix.tcl: unparsed line in $leaves_file: $row"
     }
     incr leaf_rows
+    if {$leaf_rows <= 3} {
+        lappend worst_leaves [format "  clock gate %s: %.1f ps at TT, %d clock pins" $name $slew $count]
+    }
     if {$slew > $c1_clock_slew_target} {
         lappend twins [list $name $slew]
     }
@@ -141,6 +146,7 @@ if {!$leaf_rows} {
     error "fix.tcl: $leaves_file lists no clock gate"
 }
 lappend lines [format "clock gates: %d, over %.0f ps of clock pin slew at TT: %d" $leaf_rows $c1_clock_slew_target [llength $twins]]
+lappend lines {*}$worst_leaves
 if {[llength $twins] > $c1_clock_twins_max} {
     error "fix.tcl: [llength $twins] clock gates over $c1_clock_slew_target ps at TT, more than $c1_clock_twins_max"
 }
@@ -151,6 +157,7 @@ set dbu       [$block getDbUnitsPerMicron]
 set long_nets {}
 set long_count 0
 set no_limit   0
+set near_nets  {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
         continue
@@ -189,11 +196,17 @@ foreach net [$block getNets] {
     if {![regexp {max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $text -> limit cap]} {
         error "fix.tcl: unparsed capacitance check of [c1_sta_name $driver]: $text"
     }
+    lappend near_nets [list [expr {$cap / $limit}] [$net getName] $length]
     if {$cap > $c1_cap_share * $limit} {
         lappend long_nets [list [expr {$cap / $limit}] $net $driver $load $length $cap $limit]
     }
 }
 set long_nets [lsort -real -decreasing -index 0 $long_nets]
+set near_nets [lsort -real -decreasing -index 0 $near_nets]
+foreach near [lrange $near_nets 0 4] {
+    lassign $near share name length
+    lappend lines [format "  long net %s: %.1f um, %.1f%% of its capacitance limit" $name $length [expr {100 * $share}]]
+}
 lappend lines [format "single-load nets over %.0f um: %d (%d without a capacitance limit), over %.0f%% of their limit: %d" \
     $c1_long_net $long_count $no_limit [expr {100 * $c1_cap_share}] [llength $long_nets]]
 if {[llength $long_nets] > $c1_cap_buffers_max} {
@@ -325,23 +338,34 @@ proc c1_slack {pin min_max scene} {
     }
     return [get_property $path slack]
 }
+# One buffer a head a round. A buffer at the SI pin leaves the wire of
+# the old net without parasitics until it is routed again (a first try
+# read 35.1 ps at one head, -15.0 ps after its first buffer and 146.5 ps
+# once seven were routed), so each round is legalized and routed
+# incrementally, and the slacks are read again on global-route
+# parasitics, before the next.
 set hold_count 0
+set hold_state [dict create]
 foreach head $heads {
     lassign $head port name
-    set pin   [get_pins $name]
-    set inst  [sta::sta_to_db_inst [$pin instance]]
-    set si    [$inst findITerm SI]
-    set start [c1_slack $pin min ff]
-    set count 0
-    set note  ""
-    while {[c1_slack $pin min ff] < $c1_hold_target} {
+    dict set hold_state $name [list $port [c1_slack [get_pins $name] min ff] 0]
+}
+for {set round 1} {1} {incr round} {
+    set added 0
+    foreach name [dict keys $hold_state] {
+        lassign [dict get $hold_state $name] port start count
+        set pin [get_pins $name]
+        if {[c1_slack $pin min ff] >= $c1_hold_target} {
+            continue
+        }
         if {$count == $c1_hold_buffers} {
-            error "fix.tcl: hold at $name is [c1_slack $pin min ff] ps at FF after $count buffers"
+            error [format "fix.tcl: hold at %s is %.1f ps at FF after %d buffers" $name [c1_slack $pin min ff] $count]
         }
         if {[c1_slack $pin max ss] < $c1_setup_floor} {
             error [format "fix.tcl: hold at %s is %.1f ps at FF with setup %.1f ps at SS, below the floor" \
                 $name [c1_slack $pin min ff] [c1_slack $pin max ss]]
         }
+        set si     [[sta::sta_to_db_inst [$pin instance]] findITerm SI]
         set source [$si getNet]
         set buffer [odb::dbInst_create $block $hold_master c1_hold_buffer_$hold_count]
         set net    [odb::dbNet_create $block c1_hold_net_$hold_count]
@@ -352,11 +376,23 @@ foreach head $heads {
         lassign [c1_center $si] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        incr count
+        dict set hold_state $name [list $port $start [expr {$count + 1}]]
         incr hold_count
+        incr added
     }
-    lappend lines [format "%s to %s: hold %.1f ps at FF, %d BUFx2, then %.1f ps (the new nets without wire)" \
-        $port $name $start $count [c1_slack $pin min ff]]
+    if {!$added} {
+        break
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    lappend lines "hold round $round: $added BUFx2"
+}
+dict for {name state} $hold_state {
+    lassign $state port start count
+    lappend lines [format "%s to %s: hold %.1f ps at FF, %d BUFx2, then %.1f ps" \
+        $port $name $start $count [c1_slack [get_pins $name] min ff]]
 }
 
 # ============================================================================

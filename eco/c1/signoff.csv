@@ -20,16 +20,16 @@ mtr_c1,bench_event_interval_cycles,1026
 mtr_c1,bench_extender_stall_pct,2.53
 mtr_c1,bench_workload_end_ns,29290.3
 mtr_c1,bench_workload_start_ns,23152.9
-mtr_c1,cell_area_um2,27378.8
+mtr_c1,cell_area_um2,27426.8
 mtr_c1,core_area_um2,61618
 mtr_c1,die_area_um2,63827.2
 mtr_c1,excepted_endpoints,320
 mtr_c1,exceptions,12
-mtr_c1,hold_slack_ns,0.001656
+mtr_c1,hold_slack_ns,0.000339
 mtr_c1,max_delays_ns,0.889
 mtr_c1,period_ns,0.889
-mtr_c1,power_mw,68.4225
-mtr_c1,setup_slack_ns,0.004084
+mtr_c1,power_mw,68.4827
+mtr_c1,setup_slack_ns,0.007052
 mtr_c1,synth_cells,186878
-mtr_c1,timed_endpoints,106050
-mtr_c1,wire_length_um,1.11768e+06
+mtr_c1,timed_endpoints,106014
+mtr_c1,wire_length_um,1.12417e+06

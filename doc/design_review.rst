@@ -138,8 +138,8 @@ that carries the fix.
      - cases one_track, one_track_gap, one_track_gap_low,
        one_track_gap_slots and one_track_gap_edges (run 4),
        random_1 and random_2 (runs 2 and 3), in ECO c1's patched copy;
-       runs eco_c1_01 to eco_c1_04 (Release 1.2's layout, SIGNOFF PASS in
-       eco_c1_04)
+       runs eco_c1_01 to eco_c1_05 (Release 1.2's layout is eco_c1_05's,
+       runs/eco_c1_05.rst)
      - closed
    * - C2
      - Events without seeds have no place for their result and overtake or
@@ -398,7 +398,7 @@ that carries the fix.
        the 99th percentile; 131 nets buffered, no pin over 240 ps on the
        estimate). Not yet routed; short steps between clock groups in the
        stitcher stay a further option.
-     - runs route_08 and eco_09, sign-off electrical in signoff_09 and in the release run release_02 (open, as the stage's reports gave), grt_06 (global route only); the sign-off's electrical check passed in release_04 (Release 1.1) and eco_c1_04 (Release 1.2)
+     - runs route_08 and eco_09, sign-off electrical in signoff_09 and in the release run release_02 (open, as the stage's reports gave), grt_06 (global route only); the sign-off's electrical check passed in release_04 (Release 1.1) and eco_c1_05 (Release 1.2)
      - closed
    * - D19
      - The trunk and tap nets of the tree of equal depth carried a

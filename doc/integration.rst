@@ -17,10 +17,9 @@ the SPEF that the Hand-off Views document describes (section 1). These notes
 give what is needed to place, clock, reset, power and test the block
 without reading its RTL.
 
-These notes describe Release 1.2, the layout of run eco_c1_04: Release 1.1
+These notes describe Release 1.2, the layout of run eco_c1_05: Release 1.1
 with ECO c1, which widens the seeder's search for a carried mark to every
-slot (Specification, section 11.1). Its sign-off command passed, and its
-Liberty models miss the project's tolerance on some outputs (section 10). Figures that name a run
+slot (Specification, section 11.1). Figures that name a run
 come from that run's record in ``runs/``. Figures that rest on the SRAM macros' typical-only
 Liberty view are estimates.
 
@@ -127,17 +126,17 @@ listed below. They are late arrivals at SS, measured from the clock pin.
 ==========  ===================  ===========  =================  ===========
 Run         Parasitics           Clock        Register arrival   Spread
 ==========  ===================  ===========  =================  ===========
-eco_c1_04   extracted, release   core_clk     304.7 to 386.1 ps  81.4 ps
-                                              (mean 348.8 ps)
-eco_c1_04   extracted, release   core_clk     321.5 to 352.7 ps  31.2 ps
+eco_c1_05   extracted, release   core_clk     308.1 to 373.9 ps  65.8 ps
+                                              (mean 344.5 ps)
+eco_c1_05   extracted, release   core_clk     327.6 to 345.2 ps  17.6 ps
                                  SRAM pins
-eco_c1_04   extracted, release   fab_clk      120.5 to 127.1 ps  6.6 ps
-                                              (mean 122.9 ps)
+eco_c1_05   extracted, release   fab_clk      120.8 to 129.3 ps  8.5 ps
+                                              (mean 125.6 ps)
 ==========  ===================  ===========  =================  ===========
 
 The spread is inside the project's limit of 89 ps at SS, and the latest
 register inside the 600 ps limit. The figures are the project's clock check
-on eco_c1_04's extracted layout. The Liberty models carry the shortest and
+on eco_c1_05's extracted layout. The Liberty models carry the shortest and
 longest tree path of each clock (Hand-off Views, section 5).
 
 5 Port Budgets
@@ -241,18 +240,18 @@ Chain  Clock     Length  Output polarity
 0      core_clk  1,625   inverted
 1      core_clk  1,626   as the input
 2      core_clk  1,625   inverted
-3      core_clk  1,635   inverted
-4      core_clk  1,627   inverted
-5      core_clk  1,690   as the input
-6      core_clk  1,761   inverted
-7      core_clk  1,699   inverted
-8      core_clk  1,844   as the input
-9      core_clk  1,815   inverted
+3      core_clk  1,632   as the input
+4      core_clk  1,630   as the input
+5      core_clk  1,675   inverted
+6      core_clk  1,779   inverted
+7      core_clk  1,693   inverted
+8      core_clk  1,869   inverted
+9      core_clk  1,797   inverted
 10     core_clk  1,625   inverted
-11     core_clk  1,633   inverted
-12     core_clk  1,632   as the input
-13     core_clk  1,692   as the input
-14     core_clk  1,667   inverted
+11     core_clk  1,629   inverted
+12     core_clk  1,635   inverted
+13     core_clk  1,695   inverted
+14     core_clk  1,661   inverted
 15     fab_clk   94      as the input
 =====  ========  ======  ==============
 
@@ -315,8 +314,8 @@ fakeram7_64x256   4      3 mW                       12 mW
 fakeram_256x64    2      2 mW                       4 mW
 ================  =====  =========================  ===========
 
-In run eco_c1_04 the static drop of the worse rail was 1.80% (12.6 mV, on
-VSS) and 0.86% on VDD, against the specification's limit of 3% per rail
+In run eco_c1_05 the static drop of the worse rail was 1.79% (12.5 mV, on
+VSS) and 0.79% on VDD, against the specification's limit of 3% per rail
 (Release 1.1: 1.77% on VSS). The limit is shared
 with the chip level, because the drops of the chip's grid, bumps and
 package add to the block's own. The chip level may therefore add at most
@@ -332,21 +331,17 @@ points.
 The block uses LVT and SLVT cells only. LVT is the first choice, so flops,
 clock gates and clock buffers are LVT, and SLVT is left to critical paths.
 The specification allows SLVT on at most 35% of the cells. In the release
-run eco_c1_04 the share was 22.5% (44,797 of 198,695 cells).
+run eco_c1_05 the share was 22.5% (44,841 of 199,029 cells, by the
+project's check).
 
 10 Known Limits
 ===============
 
-Release 1.2's sign-off command (run eco_c1_04) passed every check. The
-project's view checks did not: for some outputs, ``ahb_hrdata[10]`` the
-worst, the SS and FF Liberty models give a clock-to-output delay up to
-4.4 ps (SS) and 6.2 ps (FF) shorter than flat timing, against the 2 ps
-tolerance of the Hand-off Views document, because the ECO moved those
-outputs' port buffers up to 40 um from their pins and the model leaves
-out the port wire. A chip top that times these outputs from the models
-should add that much to their clock-to-output delay. The smallest margins that matter at the chip level are hold
-at FF, +1.7 ps (an SRAM data pin), and the head of chain 13, whose
-capture clock arrives after the register that the port delays of
-``scan_in[13]`` count from, so that its input path carries three hold
-buffers. Release 1.1 passed every check as well, with its worst hold slack
-+1.9 ps at FF.
+Release 1.2's sign-off command (run eco_c1_05) passed every check. The project's view checks passed on it:
+every clock-to-output, setup and hold arc of the SS and FF Liberty models
+is within the 2 ps tolerance of the Hand-off Views document. The
+smallest margin that matters at the chip level is hold at FF, +0.3 ps in
+both modes. The scan chain heads carry up to two hold buffers each
+(17 in all), since some heads' capture clocks arrive after the register
+that the port delays of ``scan_in`` count from. Release 1.1 passed every
+check as well, with its worst hold slack +1.9 ps at FF.

@@ -14,17 +14,18 @@ Release 1.2
 -------------
 
 Release 1.2 of the MIP-track rejector is Release 1.1 with ECO c1, the
-layout of run ``eco_c1_04`` (runs/eco_c1_04.rst), built in ECO c1's
-patched copy from the files of commit ``6f90039``. Its whole sign-off ran
-in the copy with the run's own hand-off views and gave **SIGNOFF PASS**
-(29 checks passed; lock, antenna, levels, faults and record not
-applicable), and the project's layout checks passed, but its view checks
-failed on the Liberty models' clock-to-output arcs (section 1.2.4). The
-commit of these notes holds the run's views and sign-off record
-(eco/c1/signoff.csv). The release has not yet been built by one ``make
-signoff`` from a clean checkout on an empty build folder. Release 1.2 is
-therefore not yet signed off, and Release 1.1 stays the signed-off
-release.
+layout of run ``eco_c1_05`` (runs/eco_c1_05.rst), built in ECO c1's
+patched copy from the files of commit ``6aa7e3f`` on an empty build
+folder. Its whole sign-off ran in the copy with the run's own hand-off views
+and gave **SIGNOFF PASS** (29 checks passed; lock, antenna, levels,
+faults and record not applicable), and the project's layout checks, view
+checks and view-check self-tests passed. Commit ``470e208`` holds the
+run's views, its sign-off record (eco/c1/signoff.csv) and the layout
+picture. The layout was built by four makes in one clone, each started
+again after a commit that mended the fault that had stopped the last,
+and it has not been built twice, so no single ``make signoff`` from a
+clean checkout has yet given the verdict. Release 1.2 is therefore not
+yet signed off, and Release 1.1 stays the signed-off release.
 
 1.2.2 What Changed from Release 1.1, and Why
 --------------------------------------------
@@ -32,11 +33,11 @@ release.
 - A hit without a partner takes the seeded mark from a marked hit in any
   slot of layer ``L - 2``, inside twice the seed window, in both of the
   seeder's paths (layer ``L - 1`` absent, or present with no hit inside
-  the window). Release 1.1 searched slots 0 to 3 only, so a straight track
-  whose hit before a missed layer took slot 4 or above formed a second
-  seed and could count twice (Specification, section 4; design review
-  C1). The new case ``one_track_gap_slots`` of bench run 4 fails on
-  Release 1.1's RTL (result 0xF102 against 0xF101).
+  the window). Release 1.1 searches slots 0 to 3 only, so a straight track
+  whose hit before a missed layer takes slot 4 or above forms a second
+  seed and can count twice (Specification, section 4; design review C1).
+  The case ``one_track_gap_slots`` of bench run 4 fails on Release 1.1's
+  RTL (result 0xF102 against 0xF101).
 - The change is an ECO on Release 1.1's placed database, because a new
   floorplan of the changed RTL starts at 54.63% utilization against the
   frozen outline's 53.0 +/- 0.5% (run carry_01). The RTL, model and test
@@ -45,25 +46,22 @@ release.
   signoff/mtr_c1.toml. The frozen RTL and flow scripts are not edited.
 - The ECO stage (eco/c1/patch.tcl) adds 812 registers and 5,051 copied
   cells, changes the next-state logic of the 64 mark registers and removes
-  150 dead cells. eco/c1/plan.py finds them by comparing the released and
-  patched synthesized netlists. Placed beside their neighbours alone, the
-  new cells left global-route overflow that did not fall (eco_c1_01), so
-  the stage spreads the released placement again with a
-  routability-driven incremental placement before the frozen stages run.
-- The first layout of the ECO (eco_c1_02) missed three sign-off items
-  that no threshold-flavor swap could mend: hold at FF from
-  ``scan_in[13]`` to the head of chain 13 (-8.9 ps), the capacitance of
-  one 102 um net in the extender (0.4 fF over) and clock slew at TT at 7
-  registers of one clock gate's leaf in the fitter's sums (65.4 ps). A
-  second ECO stage (eco/c1/fix.tcl, run as the copy's grt stage by ``make
-  c1-grt``) edits the frozen grt stage's database: three BUFx2 ahead of
-  that SI pin, a BUFx4 at the midpoint of that net, and a twin of the
-  clock gate on the same clock, enable and test enable that takes the
-  lower half of its 22 registers. The frozen route, eco, finish and gds
-  stages then run from it (eco_c1_03, eco_c1_04).
+  150 dead cells; eco/c1/plan.py finds them by comparing the released and
+  patched synthesized netlists. It spreads the released placement again
+  with a routability-driven incremental placement, with the 178 port
+  cells (the cells on the nets of the signal ports) held at their
+  released positions, so that the hand-off models' port arcs keep the
+  wire that they leave out as short as in Release 1.1.
+- A second ECO stage (eco/c1/fix.tcl, run as the copy's grt stage by
+  ``make c1-grt``) edits the frozen grt stage's database where its
+  figures show the causes of the first layout's three sign-off misses:
+  BUFx2 hold buffers at the scan chain heads under 40 ps at FF (17 at 14
+  heads in eco_c1_05), a BUFx4 on each single-load net over 60 um above
+  75% of its capacitance limit (two nets in the extender), and a twin
+  for each clock gate over 48 ps of clock slew at TT (none in eco_c1_05,
+  whose worst leaf read 45.8 ps), all on global-route parasitics.
 - The scan chains are no longer of equal count: each new flop joined the
-  chain of its nearest flop (1,625 to 1,844 flops, Integration Notes,
-  section 7).
+  chain of its nearest flop (Integration Notes, section 7).
 
 1.2.3 Figures Before and After
 ------------------------------
@@ -72,46 +70,41 @@ The main figures of both releases are listed below.
 
 =========================================  ==============  ==============
 Figure (specification's limit)             Release 1.1     Release 1.2
-                                           (release_04)    (eco_c1_04)
+                                           (release_04)    (eco_c1_05)
 =========================================  ==============  ==============
-Setup, func, SS (ps)                       +7.5            +4.1
-Hold, both modes, SS / TT / FF (ps)        +17.0 / +9.7    +8.9 / +5.2
-                                           / +1.9          / +1.7
-Shift setup at SS (ps)                     +435.5          +473.4
-Port skew at SS (44.45 ps)                 36.1            16.8
-core_clk register skew at SS, project      72.9            81.4
+Setup, func, SS (ps)                       +7.5            +7.1
+Hold, both modes, SS / TT / FF (ps)        +17.0 / +9.7    +11.8 / +5.8
+                                           / +1.9          / +0.3
+Shift setup at SS (ps)                     +435.5          +478.1
+Port skew at SS (44.45 ps)                 36.1            19.5
+core_clk register skew at SS, project      72.9            65.8
 check (89 ps)
-core_clk insertion at SS (600 ps)          379.6           386.1
-Clock slew at TT (60 ps)                   43.4            42.5
+core_clk insertion at SS (600 ps)          379.6           373.9
+Clock slew at TT (60 ps)                   43.4            40.4
 Pins over the slew or load limits          none            none
-Static IR drop (3%)                        1.77%           1.80%
-Power at TT on the workload (mW)           68.16           68.42
-Logic cells, placed                        193,790         198,695
-Final utilization                          55.9%           57.1%
+Static IR drop (3%)                        1.77%           1.79%
+Power at TT on the workload (mW)           68.16           68.48
+Logic cells, placed                        193,790         199,029
+Final utilization                          55.9%           57.2%
 SLVT share (35%)                           23.0%           22.5%
-Scan flops, longest chain                  24,478, 1,626   25,290, 1,844
-Router peak (MB)                           47,817          47,792
+Scan flops, longest chain                  24,478, 1,626   25,290, 1,869
+Router peak (MB)                           47,817          47,837
 =========================================  ==============  ==============
 
 1.2.4 Open
 ----------
 
-- The view checks fail: the SS and FF Liberty models give some outputs a
-  clock-to-output delay up to 4.4 ps (SS, 41 of 568 arcs) and 6.2 ps (FF,
-  27 arcs) shorter than flat timing, against a tolerance of 2 ps. The
-  ECO's placement spread moved those outputs' port buffers up to 40 um
-  from their pins (``ahb_hrdata[10]``, ``scan_out[11]``), and the model's
-  table leaves out the port wire's resistance. The port buffers must be
-  held at their pins through the spread, or moved back before the route.
-- Release 1.2 has not been built by one ``make signoff`` from a clean
-  checkout on an empty build folder: eco_c1_04 reused rebuild_01's
-  released stages and eco_c1_02's copy stages up to the frozen global
-  route. The ECO stage's mirroring step does not repeat exactly (one cell
-  of 188,933 between two runs of eco_c1_01's stage), the layout has not
-  been built twice, and eco/c1/fix.tcl finds its edits by the names of
-  eco_c1_02's build and stops if one is missing, so a rebuild can give
-  models that differ from the committed ones or stop in that stage.
-- Hold at FF is met by 1.7 ps (an SRAM data pin).
+- No single uninterrupted ``make signoff`` from a clean checkout on an
+  empty build folder has built Release 1.2: eco_c1_05 ran as four makes in
+  one clone, each started again after a commit that mended the fault that
+  stopped the last, and its sign-off ran with its views committed after
+  they were written. Every stage ran on the inputs of ``6aa7e3f``, but the
+  layout has not been built twice, so a rebuild may give models that
+  differ from the committed ones (as rebuild_01 did for Release 1.1).
+- Hold at FF is met by 0.3 ps in both modes.
+- eco/c1/fix.tcl's margins (40 ps of hold at the chain heads, 75% of the
+  capacitance limit on long nets, 48 ps of clock slew at TT) rest on
+  eco_c1_02's and eco_c1_05's figures only.
 - Router memory and the repeatability of the global route, as in Release
   1.1 (section 1.1.4).
 

@@ -351,4 +351,12 @@ eco_c1_04   Release 1.2: eco_c1_03 with the twin named as the database
             arcs (up to -4.4 ps at SS and -6.2 ps at FF against 2 ps),
             since the ECO's spread moved output port buffers up to 40 um
             from their pins (eco_c1_04.rst)
+eco_c1_05   Release 1.2 from an empty build folder on a new machine, with
+            the port cells held at their released positions and the
+            global-route edits chosen by their causes (17 hold buffers at
+            14 chain heads, two repeaters, no twin); four makes after three
+            mended stops; router 0 violations after iteration 6 (peak
+            47,837 MB), SS setup +7.1 ps, hold +0.3 ps at FF; SIGNOFF PASS (29 passed) with its views committed at 470e208;
+            layout checks, view checks (568 of 568 arcs at SS and FF) and
+            their self-tests pass (eco_c1_05.rst)
 ==========  =================================================================

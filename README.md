@@ -12,90 +12,101 @@ block with six SRAM macros, planned at 1.125 GHz (889 ps) on `core_clk`.
 
 ![Routed layout, signal metals M2 to M7](doc/images/mtr_route.png)
 
-Routed layout of Release 1.2 (run eco_c1_04, ECO c1 on Release 1.1),
+Routed layout of Release 1.2 (run eco_c1_05, ECO c1 on Release 1.1),
 309.4 x 206.3 um, signal metals M2 (blue), M3 (green), M4 (red), M5
 (orange), M6 (purple) and M7 (light blue, with the power grid's M7
 straps); the open boxes are the four hit-list and two geometry macros.
-The picture is generated from eco_c1_04's GDS by flow/route_picture.py,
+The picture is generated from eco_c1_05's GDS by flow/route_picture.py,
 with the command of `make c1-picture`.
 
 ## Status: Release 1.2
 
-Release 1.2 is Release 1.1 with ECO c1: a hit without a partner now takes
+Release 1.2 is Release 1.1 with ECO c1: a hit without a partner takes
 the seeded mark from a marked hit in any slot of the layer two back, in
 both of the seeder's paths, so a straight track with one missed layer
 forms one seed and counts once wherever its hits sit (Specification,
-sections 4 and 11.1; design review C1). Release 1.1 searched only the
-first four slots of that layer.
+sections 4 and 11.1; design review C1). Release 1.1, the signed-off
+release, searches only the first four slots of that layer, so there a
+straight track whose hit before the gap sits in slot 4 or above can
+count twice.
 
 The RTL, model and test change is the patch `eco/c1/c1.patch`; the
 frozen RTL and flow scripts are Release 1.1's and are not edited. `make
 signoff` builds Release 1.1's frozen stages through placement, copies the
 project into `build/c1/src` with the patch applied, synthesizes the copy
-with the frozen synthesis, and runs the ECO stage (eco/c1/patch.tcl) on
-the released placed database. That stage adds the 812 new registers, the
-new logic of the 64 changed mark registers and 5,051 copied cells
-(eco/c1/plan.py finds them by comparing the two synthesized netlists),
-removes 150 dead cells, spreads the placement again from where it stands,
-joins each new flop to the chain of its nearest flop and repairs timing.
-The frozen tree and global-route stages then run in the copy, and a
-second ECO stage (eco/c1/fix.tcl, `make c1-grt`) edits the global-routed
-database for the three misses of the first layout (run eco_c1_02): three
-hold buffers ahead of the head of chain 13, a repeater on a 102 um net in
-the extender, and a twin of one clock gate of the fitter's sums that takes
-half of its 22 registers. The frozen route, eco, finish and gds stages,
-the views and the sign-off then run in the copy, judged by
-signoff/mtr_c1.toml: the same locked limits, a `[frozen]` table that
-holds the ports, pin shapes, pin order and outline of the released
-placement, and goals on the worst-case event interval and the stall
-share. The floorplan is Release 1.1's, so the start utilization stays
-53.37%; the ECO's cells raise the final figure (table below).
+with the frozen synthesis, and runs two ECO stages there:
 
-Release 1.2 is the layout of run eco_c1_04 (runs/eco_c1_04.rst), built
-in the copy from the files of `6f90039`. Its whole sign-off ran in the copy
-with the run's own hand-off views, which the release commit holds in
-eco/c1/views, and gave **SIGNOFF PASS** (29 checks passed; lock, antenna,
-levels, faults and record not applicable). The project's layout checks
-(four-state, scan shift, SLVT share, utilization, clock skew and
-insertion) passed, but its view checks failed: the SS and FF Liberty
-models' clock-to-output arcs of some outputs are faster than flat timing
-by up to 4.4 ps at SS (41 of 568 arcs) and 6.2 ps at FF (27 arcs), against
-the 2 ps tolerance (doc/handoff.rst). The ECO's placement spread moved
-those outputs' port buffers up to 40 um from their pins
-(`ahb_hrdata[10]`, `scan_out[11]`), and the table leaves out the port
-wire's resistance. Release 1.2 is therefore **not yet signed off**: the
-command passes, the project's view checks do not, and it has not been
-built by one `make signoff` from a clean checkout on an empty build folder
-(the released stages came from rebuild_01's clean build and the copy's
-stages up to the global route from eco_c1_02's run). Release 1.1 stays the
-signed-off release. The open items are below.
+- eco/c1/patch.tcl on the released placed database (`c1-place`): it adds
+  the 812 new registers, the new logic of the 64 changed mark registers
+  and 5,051 copied cells (eco/c1/plan.py finds them by comparing the two
+  synthesized netlists), removes 150 dead cells, spreads the placement
+  again from where it stands with every port cell held at its released
+  position, joins each new flop to the chain of its nearest flop and
+  repairs timing;
+- eco/c1/fix.tcl on the frozen global route (`c1-grt`): hold buffers at
+  each scan chain head under 40 ps at FF, a repeater on each single-load
+  net over 60 um above 75% of its capacitance limit, and a twin for each
+  clock gate whose worst clock pin reads over 48 ps at TT
+  (eco/c1/leaves.tcl), all on global-route parasitics.
 
-| Target (specification) | Release 1.2 (eco_c1_04) | Release 1.1 (release_04) | State |
+The frozen tree, global-route, route, eco, finish and gds stages, the
+views and the sign-off run in the copy, judged by signoff/mtr_c1.toml:
+the same locked limits, a `[frozen]` table that holds the ports, pin
+shapes, pin order and outline of the released placement, and goals on
+the worst-case event interval and the stall share. The floorplan is
+Release 1.1's, so the start utilization stays 53.37%.
+
+Release 1.2 is the layout of run eco_c1_05 (runs/eco_c1_05.rst), built
+in the copy from the files of `6aa7e3f` on an empty build folder of a new
+machine. Its whole sign-off ran in the copy with the run's own hand-off
+views, which the commit named below holds in eco/c1/views, and gave
+**SIGNOFF PASS** (29 checks passed; lock, antenna, levels, faults and record
+not applicable). The project's scripts passed on the layout: the
+layout checks (four-state, scan shift and its self-test, SLVT share,
+utilization, clock skew and insertion), and the view checks (LEF,
+netlist and SPEF, Liberty at SS and FF with every one of 568 arcs within
+2 ps of flat timing, SDC views in both modes) with their self-tests on
+planted faults. The 178 port cells stand where Release 1.1 put them
+(one moved 0.54 um by the last legalization), which is what the Liberty
+check needed.
+
+Release 1.2 is **not yet signed off**, since no single `make signoff`
+from a clean checkout on an empty build folder has given that verdict:
+the layout was built by four makes in one clone, each started again
+after a commit that mended the fault that had stopped the last
+(runs/eco_c1_05.rst), and the sign-off ran with the views committed after
+they were written, as for Release 1.1. Every stage ran on the inputs that
+`6aa7e3f` gives it, but the layout has not been built twice, so a
+rebuild may still give views that differ from the committed ones.
+Release 1.1 stays the signed-off release, with the defect above.
+
+| Target (specification) | Release 1.2 (eco_c1_05) | Release 1.1 (release_04) | State |
 |---|---|---|---|
-| core_clk 889 ps setup at SS, 0.63 V, 100 C | +4.1 ps, TNS 0 (func) | +7.5 ps, TNS 0 | met |
-| core_clk hold at SS, TT and FF, both modes | +8.9, +5.2, +1.7 ps | +17.0, +9.7, +1.9 ps | met |
+| core_clk 889 ps setup at SS, 0.63 V, 100 C | +7.1 ps, TNS 0 (func) | +7.5 ps, TNS 0 | met |
+| core_clk hold at SS, TT and FF, both modes | +11.8, +5.8, +0.3 ps | +17.0, +9.7, +1.9 ps | met |
 | fab_clk 2.5 ns setup at SS | no failing endpoint | no failing endpoint | met |
 | Uncertainty 27/8 ps core, 75/8 ps fab | sdc check passes | passes | met |
-| Modes func and scan shift (100 MHz) | shift setup +473.4 ps at SS; shift hold as in function | +435.5 ps | met |
+| Modes func and scan shift (100 MHz) | shift setup +478.1 ps at SS; shift hold as in function | +435.5 ps | met |
 | hit_* 400 ps, res_* 578 ps, ahb_* 1.25 ns in and out | no failing endpoint | no failing endpoint | met |
-| Port registers near the mean (port skew 44.45 ps) | 16.8 ps | 36.1 ps | met |
-| core_clk register skew at SS, project check (89 ps) | 81.4 ps | 72.9 ps | met |
-| core_clk insertion at SS (600 ps) | 386.1 ps | 379.6 ps | met |
-| Clock slew 60 ps at TT | 42.5 ps | 43.4 ps | met |
-| Slew 0.32 ns, load and fanout, both modes, every corner | none over (worst slew 319.1 ps at SS, worst load 18.87 fF against 23.04 fF) | none over | met |
+| Port registers near the mean (port skew 44.45 ps) | 19.5 ps | 36.1 ps | met |
+| core_clk register skew at SS, project check (89 ps) | 65.8 ps | 72.9 ps | met |
+| core_clk insertion at SS (600 ps) | 373.9 ps | 379.6 ps | met |
+| Clock slew 60 ps at TT | 40.4 ps | 43.4 ps | met |
+| Slew 0.32 ns, load and fanout, both modes, every corner | none over (worst slew 312.9 ps at SS, worst load 19.58 fF against 23.04 fF at FF) | none over | met |
 | Outline 3:2, long edges north and south | die 309.42 x 206.28 um, core 305.10 x 201.96 um, held by the [frozen] table | same | met |
-| Starting utilization 53% | 53.37% start (Release 1.1's floorplan), 57.1% after the ECO | 53.37%, 55.9% | met |
+| Starting utilization 53% | 53.37% start (Release 1.1's floorplan), 57.2% after the ECO | 53.37%, 55.9% | met |
 | Signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations; routing, DRC and LVS checks pass | same | met |
-| Static IR drop within 3% per rail | 1.80% on VSS (12.6 mV), 0.86% on VDD | 1.77% | met |
-| SLVT at most 35% of cells | 22.5% (44,797 of 198,695) | 23.0% | met |
-| About 180,000 cells (synthesis up to 1.5 times) | 186,878 synthesized (patched copy), 198,695 placed | 180,896 synthesized, 193,790 placed | met |
+| Static IR drop within 3% per rail | 1.79% on VSS (12.5 mV), 0.79% on VDD | 1.77% | met |
+| SLVT at most 35% of cells | 22.5% (44,841 of 199,029) | 23.0% | met |
+| About 180,000 cells (synthesis up to 1.5 times) | 186,878 synthesized (patched copy), 199,029 placed | 180,896 synthesized, 193,790 placed | met |
 | Worst-case event every 1,100 cycles; extender stall under 4% | 1,026 cycles; 2.53% (bench of the patched copy, goals) | same | met |
 | Scan chains shift through | 16 chains, 25,290 flops (project check) | 24,478 flops | met |
-| Power at TT | 68.42 mW on the workload | 68.16 mW | reported |
+| Hand-off models within 2 ps of flat timing (project check) | 568 of 568 arcs at SS and FF | pass | met |
+| Power at TT | 68.48 mW on the workload | 68.16 mW | reported |
 
-Figures are those of eco_c1_04's whole sign-off run and project checks
-(ECO layout built from the files of `6f90039`; its views and sign-off
-record committed at `13f54eb`) and release_04's
+Figures are those of eco_c1_05's whole sign-off run and project checks
+(runs/eco_c1_05.rst; layout built from the files of `6aa7e3f`, its views
+and sign-off record committed at `470e208`) and release_04's
 (`a6545d4`, runs/release_04.rst).
 
 What is open:
@@ -115,7 +126,8 @@ What is open:
   the outlier of four global routes, and the cause is not found; the
   global router has known non-determinism of this kind (OpenROAD issue
   "Global route non-determinism in sky130hd/microwatt").
-- **Router memory.** The router peaked at 47,817 MB in release_04, so the
+- **Router memory.** The router peaked at 47,817 MB in release_04 and at
+  47,837 MB in eco_c1_05 (with 4.1 GB of swap in use), so the
   route needs swap beside a 47 GB machine (a 32 GB swap file was added to
   each machine here, and rebuild_01's router peaked at 47,810 MB with up to
   4.4 GB of it in use); the route stage stops at once with the figures on a
@@ -128,30 +140,22 @@ What is open:
   at the stage's 14 threads (the stock grid: 47,825 MB). That grid is not
   in the flow yet: it needs its own whole run with IR drop and DRC
   judged.
-- **Liberty models of Release 1.2.** The view checks fail on the
-  clock-to-output arcs of outputs whose port buffers the ECO's spread
-  moved away from their pins (above): up to 4.4 ps at SS and 6.2 ps at FF
-  faster than flat timing, against 2 ps. A chip top that reads the models
-  would see those outputs a few ps early; the block's own port budgets
-  pass in the sign-off. The mend is to hold the port buffers at their pins
-  through the ECO's spread (eco/c1/patch.tcl) or to move them back before
-  the route; neither is built yet.
-- **Clean build of Release 1.2.** No single `make signoff` has yet built
-  Release 1.2 from a clean checkout on an empty build folder: eco_c1_04
-  reused rebuild_01's released stages and eco_c1_02's copy stages up to
-  the frozen global route (both found unchanged by make). Two runs of the
-  ECO stage's first form (eco_c1_01) gave the same edits but one cell of
-  188,933 in another orientation, so that stage's mirroring step does not
-  repeat exactly, and the layout has not been built twice. A rebuild may
-  therefore give models that differ from the committed ones, as for
-  Release 1.1, and eco/c1/fix.tcl finds its three edits by the names of
-  eco_c1_02's build (the gate `u_icg_clone_1` of the fitter's sums, the
-  net of `u_extender/_4332_` and the head of chain 13) and stops when one
-  is missing or changed.
-- **Hold at FF.** The worst hold slack of Release 1.2 at FF is +1.7 ps (an
-  SRAM data pin), and the head of chain 13 gained 30.4 ps from its three
-  buffers on global-route parasitics while the routed capture clock kept
-  the margin small there (eco_c1_03 read +1.0 ps at sign-off with two).
+- **Clean build of Release 1.2.** One uninterrupted `make signoff` from a
+  clean checkout on an empty build folder has not been run, and the
+  layout has not been built twice (above). A rebuild that repeats
+  eco_c1_05 would pass the sign-off with the committed views; one whose
+  global route differs, as Release 1.1's did (below), would fail the
+  rebuilt check on the models.
+- **Hold at FF.** The worst hold slack of Release 1.2 at FF is +0.3 ps in
+  both modes, after the eco stage's hold round; the scan chain heads read
+  40.6 ps or more at FF on global-route parasitics after eco/c1/fix.tcl's
+  17 buffers.
+- **Thresholds of eco/c1/fix.tcl.** Its edits follow figures read on
+  global-route parasitics, with margins taken from eco_c1_02's sign-off:
+  the net of `u_extender/_4332_` read 80.2% of its capacitance limit
+  there and 101.8% at eco_c1_02's sign-off, and no clock gate was over
+  48 ps at TT (worst 45.8 ps) in eco_c1_05, so that edit made no twin.
+  The margins have been measured on these two layouts only.
 - **Scan chain lengths.** Each of the ECO's 812 new flops joined the chain
   of its nearest flop, so the chains are 1,625 to 1,844 flops long where
   Release 1.1's were of equal count (Integration Notes, section 7); the
@@ -166,7 +170,7 @@ What is open:
 
 | Release | Built by | Run | Verdict |
 |---|---|---|---|
-| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`, with the edits of eco/c1/fix.tcl) from the files of `6f90039` on rebuild_01's released stages; its views and `eco/c1/signoff.csv` are committed at `13f54eb`; not yet from a clean checkout | eco_c1_04 | SIGNOFF PASS (29 passed); layout checks pass; view checks fail (Liberty clock-to-output arcs); not signed off |
+| 1.2 | `make signoff` (ECO c1 in the copy `build/c1/src`) on an empty build folder from the files of `6aa7e3f`, in four makes on one clone that each began where a mended fault had stopped the last; its views, `eco/c1/signoff.csv` and picture are committed at `470e208`; not yet built twice | eco_c1_05 | SIGNOFF PASS (29 passed) with its committed views; layout checks, view checks and their self-tests pass; not signed off until one make signoff from a clean checkout gives it |
 | 1.1 | `make signoff` from a clean checkout of `a6545d4` (layout, views); its models and `runs/signoff.csv` are committed at `03f9d8d` | release_04 | SIGNOFF FAIL at `a6545d4` on rebuilt only; SIGNOFF PASS at `03f9d8d` (29 passed). A rebuild (rebuild_01) gave route_11's layout and failed rebuilt against these models |
 | 1.0 | `make signoff` from a clean checkout of `b578fca` (with a 32 GB swap file) | release_02 | SIGNOFF OPEN: slew at 3 pins at SS and 23 at FF; project clock check 129.4 ps |
 
@@ -192,12 +196,13 @@ window, the register skew and insertion of core_clk, every electrical
 limit, routing, DRC, LVS, IR drop and clock slew; and ECO c1: its
 function (the search of every slot, its case, the model and the
 equivalence of its layout's netlist) and Release 1.2's layout against
-every target of the sign-off command (eco_c1_04). Open: the items above.
+every target of the sign-off command and the project's layout and view
+checks (eco_c1_05). Open: the items above.
 
 ## Power
 
-The command judges power at TT on the workload: 68.42 mW in Release 1.2
-(eco_c1_04), 68.16 mW in Release 1.1 (release_04, 15.16 mW of it the clock
+The command judges power at TT on the workload: 68.48 mW in Release 1.2
+(eco_c1_05, 14.87 mW of it the clock network), 68.16 mW in Release 1.1 (release_04, 15.16 mW of it the clock
 network) and 68.23 mW in Release 1.0 (release_02, clock network 15.27 mW), with the macros at their
 Liberty's 18.93 mW and the specification's assumed 16.0 mW at full read
 rate. The project's own analysis by unit was not run on Release 1.2; the
@@ -303,8 +308,9 @@ with the ECO's checks in 27 minutes 21 seconds at 68cb141 at the lowest
 priority beside the tree stage and global route of ECO c1's first run,
 in 38 minutes 41 seconds at 0617e21, in 20 minutes 32 seconds at
 4a24022 at the lowest priority beside the views and sign-off of run
-eco_c1_03, and in 17 minutes 28 seconds at 13f54eb beside eco_c1_04's
-view checks.
+eco_c1_03, in 17 minutes 28 seconds at 13f54eb beside eco_c1_04's
+view checks, and in 23 minutes 56 seconds at 6aa7e3f at the lowest
+priority beside the eco, finish and views stages of eco_c1_05.
 
 Other targets:
 
@@ -312,7 +318,7 @@ Other targets:
 |---|---|
 | `make gds` | the flow stages synth, floorplan, pdn, scan, place, cts, grt, route, eco, finish and gds, each run again only when the content of its inputs changes |
 | `make signoff` | the release, Release 1.2: `make place`, then `make c1-signoff` |
-| `make c1-signoff` | the patched copy in `build/c1/src` (`c1-src`), its synthesis (`c1-synth`), the ECO stage on this build's placement (`c1-place`, run in the copy), then in the copy the frozen tree and global-route stages, the ECO's edits of the global route (`c1-grt`, eco/c1/fix.tcl), the frozen stages from the route to the GDS and `signoff-layout` with signoff/mtr_c1.toml |
+| `make c1-signoff` | the patched copy in `build/c1/src` (`c1-src`), its synthesis (`c1-synth`), the ECO stage on this build's placement (`c1-place`, run in the copy), then in the copy the frozen tree and global-route stages, the ECO's edits of the global route (`c1-grt`, eco/c1/leaves.tcl and eco/c1/fix.tcl), the frozen stages from the route to the GDS and `signoff-layout` with signoff/mtr_c1.toml |
 | `make signoff-layout` | `make gds`, the hand-off views, then the whole `signoff run` of `SIGNOFF_CONFIG` (signoff/mtr.toml unless given), the project's own checks (four-state, scan shift and its self-test, SLVT share, utilization and outline, clock skew and insertion) and the view checks; Release 1.1's sign-off at this commit |
 | `make c1-update`, `make c1-picture` | the copy's hand-off views and sign-off record to eco/c1/, and the README's picture from the copy's GDS |
 | `make handoff` | `make gds`, then the hand-off views and their checks (doc/handoff.rst) |
